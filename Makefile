@@ -1,6 +1,8 @@
 # Segura-DFE build
 #
-#   make synth|floorplan|place|cts|route|finish|views|signoff|early|rules [LEVEL=dfe_engine]
+#   make synth|floorplan|place|cts|route|finish|views|early|rules [LEVEL=dfe_engine]
+#   make signoff                  every level to GDS, the sign-off command and the project's checks
+#   make signoff-level LEVEL=...  the same for one level
 #   make <stage>-<level>          the same for one level, such as place-dfe_top
 #   make ci                       the checks of every landing (benches, mutants, engine
 #                                 through placement, equivalence, early sign-off, targets)
@@ -189,21 +191,76 @@ early: $(if $(filter synth,$(EARLY_FROM)),$(B)/synth/synth.v,$(B)/place/place.od
 	@echo "== $(LEVEL): early sign-off on $(EARLY_INPUT)"
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early_$(SHORT)
 
-# The whole sign-off of a level, from its finished layout and GDS, then the rules.
-# The top reads the engine's report from the default folder, so this run keeps it.
-signoff: signoff-run rules scan-shift
+# The whole sign-off: every level from its finished layout and GDS, the engine
+# first, since the top reads the engine's views and report from its default folder.
+# Each level runs the command, then the project's own checks on its outputs, and
+# carries on past a failure so that every miss is reported.
+SIGNOFF_LEVELS := dfe_engine dfe_top
+SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
+ENGINE_OUT = $(BUILD)/signoff/dfe_engine
+OWN_CHECKS = rules scan-shift floorplan-targets-routed \
+             $(if $(filter dfe_top,$(LEVEL)),flat-timing clock-insertion four-state)
+
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; \
+	exit $$status
+
+signoff-level:
+	@rm -rf $(CHECKS); status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	echo "== $(LEVEL): project checks"; \
+	grep -H '^result:' $(CHECKS)/*.rpt || status=1; \
+	exit $$status
+
 signoff-run: finish views
 	@echo "== $(LEVEL): sign-off"
-	$(SIGNOFF) --out $(BUILD)/signoff/$(LEVEL)
+	$(SIGNOFF) --out $(SIGNOFF_OUT)
 
 # Shift every scan chain of the level's final netlist as sign-off wrote it (the
 # top's together with the engine's)
-SCAN_NETLISTS = $(BUILD)/signoff/$(LEVEL)/layout/final.v \
-                $(if $(filter dfe_top,$(LEVEL)),$(BUILD)/signoff/dfe_engine/layout/final.v)
+SCAN_NETLISTS = $(SIGNOFF_OUT)/layout/final.v $(if $(filter dfe_top,$(LEVEL)),$(ENGINE_OUT)/layout/final.v)
 scan-shift:
 	@mkdir -p $(CHECKS)
 	scripts/checks/scan_shift.sh --level $(CHECK_LEVEL) --report $(CHECKS)/scan_shift.rpt \
 	  --work $(CHECKS)/scan_shift $(SCAN_NETLISTS)
+
+# Flat timing of the top with the engines' netlists and parasitics, and the core
+# clock's insertion and skew through the hierarchy at each corner. The cells and
+# SRAMs come from their own views; the engine's timing views are left out.
+FLAT_LIBS_SLOW = $(KIT_LIB_SLOW) $(filter-out $(PARTITION_LIBS_SLOW),$(MACRO_LIBS_SLOW))
+FLAT_LIBS_FAST = $(KIT_LIB_FAST) $(filter-out $(PARTITION_LIBS_FAST),$(MACRO_LIBS_FAST))
+FLAT_MODES = $(join $(addsuffix =,$(filter-out %.sdc,$(MODES))),$(filter %.sdc,$(MODES)))
+FLAT_INPUTS = --netlist $(SIGNOFF_OUT)/layout/final.v --netlist $(ENGINE_OUT)/layout/final.v \
+  $(foreach l,$(FLAT_LIBS_SLOW),--lib-slow $(l)) $(foreach l,$(FLAT_LIBS_FAST),--lib-fast $(l)) \
+  --spef-slow $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+  --spef-fast $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+  --block-spef-slow $(ENGINE_OUT)/parasitics/slow_1p08V_125C.spef \
+  --block-spef-fast $(ENGINE_OUT)/parasitics/fast_1p32V_m40C.spef
+flat-timing:
+	@mkdir -p $(CHECKS)
+	@echo "== $(LEVEL): flat timing"
+	tclsh scripts/checks/flat_timing.tcl $(FLAT_INPUTS) $(foreach m,$(FLAT_MODES),--sdc $(m)) \
+	  --report $(CHECKS)/flat_timing.rpt > $(CHECKS)/flat_timing.log 2>&1 || { tail -12 $(CHECKS)/flat_timing.log; exit 1; }
+	@tail -8 $(CHECKS)/flat_timing.rpt
+
+clock-insertion: clock-insertion-slow clock-insertion-fast
+clock-insertion-%:
+	@mkdir -p $(CHECKS)
+	@echo "== $(LEVEL): core clock insertion and skew at the $* corner"
+	tclsh scripts/checks/clock_insertion.tcl $(FLAT_INPUTS) --sdc $(firstword $(FLAT_MODES)) --corner $* \
+	  --max-insertion 5.1 --max-skew 0.7 --report $(CHECKS)/clock_insertion_$*.rpt \
+	  > $(CHECKS)/clock_insertion_$*.log 2>&1 || { tail -8 $(CHECKS)/clock_insertion_$*.log; exit 1; }
+	@tail -5 $(CHECKS)/clock_insertion_$*.rpt
+
+# Four-state simulation from reset of the final netlists
+four-state:
+	@mkdir -p $(CHECKS)
+	scripts/checks/four_state.sh --report $(CHECKS)/four_state.rpt --work $(CHECKS)/four_state \
+	  $(SIGNOFF_OUT)/layout/final.v $(ENGINE_OUT)/layout/final.v
 
 # Timing and electrical checks alone, between layout changes
 signoff-timing: finish
@@ -228,18 +285,30 @@ CHECK_SETTINGS = $(foreach f,flow/$(LEVEL)/config.mk $(wildcard flow/$(LEVEL)/*.
 CHECK_LEVEL = $(if $(filter dfe_top,$(LEVEL)),top,engine)
 CHECKS := $(B)/checks
 
-# Floorplan and scan targets of the placed level, whose chains the place stage stitched
+# Floorplan and scan targets of the placed level, whose chains the place stage
+# stitched, and of the routed level
 floorplan-targets: $(B)/place/place.odb
 	@mkdir -p $(CHECKS)
 	@echo "== $(LEVEL): floorplan and scan targets"
 	tclsh scripts/checks/floorplan_targets.tcl --level $(CHECK_LEVEL) --def $(B)/place/place.def \
 	  $(CHECK_LEFS) $(CHECK_SETTINGS) --require-stitched --report $(CHECKS)/floorplan_targets.rpt
 
+floorplan-targets-routed: $(B)/finish/finish.odb
+	@mkdir -p $(CHECKS)
+	@echo "== $(LEVEL): floorplan and scan targets of the routed layout"
+	tclsh scripts/checks/floorplan_targets.tcl --level $(CHECK_LEVEL) --def $(B)/finish/finish.def \
+	  $(CHECK_LEFS) $(CHECK_SETTINGS) --require-stitched --report $(CHECKS)/floorplan_targets_routed.rpt \
+	  > $(CHECKS)/floorplan_targets_routed.log 2>&1 || { tail -12 $(CHECKS)/floorplan_targets_routed.log; exit 1; }
+	@tail -3 $(CHECKS)/floorplan_targets_routed.rpt
+
 # The three manufacturability rules on the finished layout, run afresh each time;
-# the level's config.mk names its clock ports (CLOCK_PORTS)
+# the level's config.mk names its clock ports (CLOCK_PORTS) and the finished DEFs of
+# the hardened blocks it places (PARTITION_DEFS), whose SRAMs the free-track rule exempts
 RULES := clock_layers cell_padding free_tracks
 rules: $(addprefix rule-,$(RULES))
 rule-clock_layers: RULE_OPTIONS = $(foreach c,$(CLOCK_PORTS),--clock $(c))
+rule-free_tracks: RULE_OPTIONS = $(foreach d,$(PARTITION_DEFS),--block-def $(d))
+rule-free_tracks: $(PARTITION_DEFS)
 $(addprefix rule-,$(RULES)): rule-%: $(B)/finish/finish.odb
 	@$(if $(filter clock_layers,$*),test -n "$(CLOCK_PORTS)" || { echo "flow/$(LEVEL)/config.mk names no CLOCK_PORTS"; exit 2; })
 	@mkdir -p $(CHECKS)
@@ -251,19 +320,20 @@ $(addprefix rule-,$(RULES)): rule-%: $(B)/finish/finish.odb
 # CI
 #
 # .ci/run calls make -k ci, so a failing part leaves the independent ones going.
-# Two lanes run side by side: the benches and then the mutants, which wait for
-# both benches to pass, and the layout lane, one step at a time. The engine runs
+# Two lanes run side by side: the benches and then the mutants and coverage, which
+# wait for both benches to pass, and the layout lane, one step at a time. The engine runs
 # through placement and its checks, then equivalence. The early sign-off and the
 # floorplan targets of the engine take its placement; the top's early sign-off
 # takes its synthesized netlist, which reads the engine's views.
-.PHONY: ci ci-functions ci-layout ci-bench ci-mutants ci-engine ci-early ci-floorplan ci-check-cases ci-level \
+.PHONY: ci ci-functions ci-layout ci-bench ci-mutants ci-coverage ci-coverage-engine ci-coverage-top ci-engine ci-early ci-floorplan ci-check-cases ci-level \
         ci-bench-engine ci-bench-top ci-mutants-engine ci-mutants-top ci-early-engine ci-early-top \
-        floorplan-targets rules signoff-run signoff-timing scan-shift bench-4state $(addprefix rule-,$(RULES))
+        floorplan-targets rules signoff-run signoff-timing scan-shift bench-4state $(addprefix rule-,$(RULES)) \
+        signoff-level floorplan-targets-routed flat-timing clock-insertion four-state
 
 ci:
 	+$(MAKE) -j2 ci-functions ci-layout
 
-ci-functions: ci-bench ci-mutants
+ci-functions: ci-bench ci-mutants ci-coverage
 
 ci-layout:
 	+$(MAKE) -j1 ci-engine ci-early ci-floorplan ci-check-cases
@@ -277,6 +347,12 @@ ci-mutants: ci-mutants-engine ci-mutants-top
 ci-mutants-engine ci-mutants-top: ci-mutants-%: ci-bench
 	@echo "== dfe_$*: mutants"
 	signoff run signoff/dfe_$*.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff_ci/$*_mutants
+
+# coverage of the RTL by the testbench, from RTL freeze on
+ci-coverage: ci-coverage-engine ci-coverage-top
+ci-coverage-engine ci-coverage-top: ci-coverage-%: ci-bench
+	@echo "== dfe_$*: coverage"
+	signoff run signoff/dfe_$*.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff_ci/$*_coverage
 
 # per level: checks of the placed layout, then equivalence
 ci-level: check equiv
@@ -301,8 +377,9 @@ bench-4state:
 
 # each stage for one level
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STAGE_TARGETS := synth floorplan place cts route finish views signoff signoff-run signoff-timing early check equiv \
-                 ci-level trial image image-routed rules scan-shift floorplan-targets
+STAGE_TARGETS := synth floorplan place cts route finish views signoff-level signoff-run signoff-timing early check equiv \
+                 ci-level trial image image-routed rules scan-shift floorplan-targets floorplan-targets-routed \
+                 flat-timing clock-insertion four-state
 $(foreach s,$(STAGE_TARGETS),$(foreach l,$(LEVELS),$(eval $(s)-$(l): ; +$$(MAKE) LEVEL=$(l) $(s))))
 .PHONY: $(foreach s,$(STAGE_TARGETS),$(foreach l,$(LEVELS),$(s)-$(l)))
 

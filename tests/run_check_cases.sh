@@ -107,6 +107,13 @@ run_case tracks_bad_via_pad 1 "supply via pad VDD on track x = 9.600" \
 run_case tracks_bad_outside_sram 1 "signal wire inner on track x = 23.040" \
     free_tracks --def $c/bad_outside_sram.def $tech $engine_sram
 run_case tracks_bad_grid 1 "off the kit's grid" free_tracks --def $c/bad_grid.def $tech $engine_sram
+blocks="$tech $engine_sram --lef $c/track_block.lef"
+run_case tracks_good_block 0 "free track violations: 0" \
+    free_tracks --def $c/good_block.def $blocks --block-def $c/track_block.def
+run_case tracks_bad_block_unexempt 1 "cell obstruction u_block1/- on track x = 865.920" \
+    free_tracks --def $c/good_block.def $blocks
+run_case tracks_bad_block_wide 1 "cell obstruction u_block0/- on track x = 808.320" \
+    free_tracks --def $c/bad_block_wide.def $blocks --block-def $c/track_block_wide.def
 
 # Floorplan and scan targets of the engine
 c=$cases/floorplan_targets

@@ -20,6 +20,7 @@ PARTITION_LIBS_SLOW := $(ENGINE_VIEWS)/dfe_engine_slow_1p08V_125C.lib
 PARTITION_LIBS_FAST := $(ENGINE_VIEWS)/dfe_engine_fast_1p32V_m40C.lib
 PARTITION_LIBS_TYP := $(ENGINE_VIEWS)/dfe_engine_typ_1p20V_25C.lib
 PARTITION_GDS := $(BUILD)/dfe_engine/finish/finish.gds
+PARTITION_DEFS := $(BUILD)/dfe_engine/finish/finish.def
 
 # clock ports, for the clock layer rule
 CLOCK_PORTS := clk_core clk_fe clk_reg

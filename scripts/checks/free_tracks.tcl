@@ -1,7 +1,7 @@
 # Free Metal4 track rule
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-set options [check::start [info script] $argv {def odb lef* report}]
+set options [check::start [info script] $argv {def odb lef* block-def* report}]
 
 # Parts of box a left uncovered by the boxes in the list
 proc uncovered {box covers} {
@@ -25,6 +25,66 @@ proc uncovered {box covers} {
     set pieces $next
   }
   return $pieces
+}
+
+# SRAM boxes of a hardened block's own DEF, in the block's units: design -> {x1 y1 x2 y2 ...}
+proc block_srams {path kit_srams} {
+  check::readable $path
+  set file [open $path]
+  set design ""
+  set units 0
+  set boxes {}
+  set statement ""
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {!$inside} {
+      regexp {^\s*DESIGN\s+(\S+)\s*;} $line -> design
+      regexp {^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $line -> units
+      if {[regexp {^\s*COMPONENTS\s} $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[regexp {^\s*END\s+COMPONENTS} $line]} {
+      break
+    }
+    append statement " $line"
+    if {[string first ";" $line] < 0} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master] && $master in $kit_srams} {
+      if {![regexp {\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $statement -> x y orient]} {
+        close $file
+        check::fail "SRAM $name in $path is not placed"
+      }
+      set sram [[ord::get_db] findMaster $master]
+      if {$sram eq "NULL"} {
+        close $file
+        check::fail "no LEF for $master, which $path places"
+      }
+      lappend boxes [list $name $master $x $y $orient]
+    }
+    set statement ""
+  }
+  close $file
+  if {$design eq "" || $units == 0} {
+    check::fail "no DESIGN or UNITS line in $path"
+  }
+  set scale [expr {double($check::dbu) / $units}]
+  set result {}
+  foreach item $boxes {
+    lassign $item name master x y orient
+    set sram [[ord::get_db] findMaster $master]
+    set width [$sram getWidth]
+    set height [$sram getHeight]
+    if {$orient in {W E FW FE}} {
+      lassign [list $height $width] width height
+    }
+    set x1 [expr {round($x * $scale)}]
+    set y1 [expr {round($y * $scale)}]
+    lappend result [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]]
+  }
+  return [list $design $result]
 }
 
 # Count the reserved tracks that one Metal4 shape blocks
@@ -109,7 +169,36 @@ proc main {options} {
       lappend others $inst
     }
   }
-  check::say "SRAM outlines exempt: [llength $srams]"
+
+  # Add the SRAMs inside each placed hardened block, from the block's own DEF
+  set blocks {}
+  foreach path [dict get $options block-def] {
+    lassign [block_srams $path $kit_srams] design boxes
+    dict set blocks $design $boxes
+    check::say "block $design: [llength $boxes] SRAMs in [file tail $path]"
+  }
+  set block_count 0
+  set found {}
+  foreach inst $others {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $blocks $name]} {
+      continue
+    }
+    if {![$inst isPlaced]} {
+      check::fail "block [$inst getName] is not placed"
+    }
+    incr block_count
+    dict set found $name 1
+    foreach box [dict get $blocks $name] {
+      lappend srams [check::place_box $inst {*}$box]
+    }
+  }
+  foreach design [dict keys $blocks] {
+    if {![dict exists $found $design]} {
+      check::fail "no placed instance of block $design"
+    }
+  }
+  check::say "SRAM outlines exempt: [llength $srams] ($block_count blocks)"
 
   # Judge signal and supply wiring
   foreach net [$block getNets] {
