@@ -691,16 +691,26 @@ south-west quarter is the hub:
 Engines 0 and 1 sit side by side at the north end of the L, placed R0 with their pins facing a spine along
 y = H/2 to H/2 + 200 um. Engines 2 and 3 sit at the east end, placed MX with their pins facing a spine along
 y = H/2 - 200 um to H/2. The spines meet at the inner corner, where ``symbol_merge`` drives ``sym_`` on the
-notch's west-facing edge (x = W/2, from y = H/2 to H). Each half of the height holds a spine, an engine and a
-25 um margin, so H = 2 x (200 + 925 + 25) = 2,300 um and the top is about 4,600 by 2,300 um. Two engines side
-by side take 2 x 1,110 + 40 = 2,260 um of the 2,300 um quarter width. For an engine of height h at 1.2:1 and a
-channel of c um they fit while 2 x 1.2 h + c <= 2 (h + 225), that is h <= (450 - c) / 0.4, from 1,025 um
-(1.26 mm2) at c = 40 to 1,100 um (1.45 mm2) at c = 10. The engine of the trial synthesis (1,180 um high) does
-not fit this arrangement.
+notch's west-facing edge (x = W/2, from y = H/2 to H). Each half of the height holds a spine of about
+200 um, an engine and a margin of about 30 um. With the engine of RTL freeze (1,386.24 by 1,179.36 um), that
+gives H = 2,826.24 um and W = 5,652.48 um:
 
-Neighbouring engines are at most 40 um apart. Their x offsets are whole periods of the engines' TopMetal1
-supply straps, so one set of top straps lands on the pins of all four, and the channel between neighbours is
-10 to 40 um wide. Each engine's origin lies on a multiple of 1.92 um, and only R0 and MX are used, so all four
+=========  ======  ====================  =====================  ==============
+Engine     Orient  Origin (um)           Spine (y, um)          Channel (um)
+=========  ======  ====================  =====================  ==============
+0          R0      (7.68, 1,614.72)      1,413.12 to 1,614.72   34.56 to 1
+1          R0      (1,428.48, 1,614.72)  1,413.12 to 1,614.72   34.56 to 0
+2          MX      (2,837.76, 32.64)     1,212.00 to 1,413.12   34.56 to 3
+3          MX      (4,258.56, 32.64)     1,212.00 to 1,413.12   34.56 to 2
+=========  ======  ====================  =====================  ==============
+
+Engine 1 ends at x = 2,814.72 um, 11.52 um short of the notch, and engine 3 ends at the core's east edge.
+
+Neighbouring engines are at most 40 um apart. The engine pitch of 1,420.8 um is not a whole number of the
+engines' 76.8 um TopMetal1 strap period, so the top draws its TopMetal1 straps in one column for each engine,
+from the middle of the gap on its west to the middle of the gap on its east. In each column the straps
+continue the engine's own straps at the half period, with the engine's nets, and land on its supply pins.
+Each engine's origin lies on a multiple of 1.92 um, and only R0 and MX are used, so all four
 placements share the top's Metal4 grid. The outline is frozen at RTL freeze.
 
 Pins enter the top on these edges:
