@@ -1,6 +1,7 @@
 # Segura-DFE top level with four engine partitions
 include = "signoff/dfe_top.limits.toml"
 design = "designs/dfe_top.json"
+patience = 3                   # the merged top is about ten times the engine's area
 
 [files]
 synth = "build/dfe_top/synth/synth.v"
