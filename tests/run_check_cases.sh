@@ -158,6 +158,12 @@ run_case insertion_good 0 "clock insertion violations: 0" clock_insertion --netl
     --sdc func=$c/func_met.sdc --corner slow --max-insertion 5.1 --max-skew 0.7
 run_case insertion_skewed 1 "violation: skew over its limit" clock_insertion --netlist $c/netlist_skewed.v $flat \
     --sdc func=$c/func_met.sdc --corner slow --max-insertion 5.1 --max-skew 0.7
+memory="--lib-slow $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+run_case insertion_two_clocks 0 "clock insertion violations: 0" clock_insertion --netlist $c/netlist_two_clocks.v \
+    $flat $memory --sdc func=$c/func_two_clocks.sdc --corner slow --max-insertion 5.1 --max-skew 0.7
+run_case insertion_two_clocks_late 1 "violation: insertion delay over its limit" clock_insertion \
+    --netlist $c/netlist_two_clocks.v $flat $memory --sdc func=$c/func_two_clocks.sdc --corner slow \
+    --max-insertion 1.0 --max-skew 0.7
 
 # Four-state simulation after reset
 c=$cases/four_state

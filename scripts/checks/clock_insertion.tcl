@@ -29,7 +29,16 @@ proc main {options} {
   if {[llength $clock] != 1} {
     check::fail "no clock $clock_name in the constraints"
   }
-  set pins [all_registers -clock_pins -clock $clock]
+  # A memory with two ports lists both clock pins; keep those that this clock reaches
+  set pins {}
+  set others 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {$clock_name in [lmap item [get_property $pin clocks] {get_full_name $item}]} {
+      lappend pins $pin
+    } else {
+      incr others
+    }
+  }
   if {[llength $pins] == 0} {
     check::fail "clock $clock_name reaches no register"
   }
@@ -53,7 +62,7 @@ proc main {options} {
   lassign [lindex $latest end] insertion last_pin
   lassign [lindex $earliest 0] first first_pin
   set skew [expr {$insertion - $first}]
-  check::say "clock pins: [llength $pins], [expr {[llength $pins] - $blocks}] of the top and $blocks in [llength $check::flat_instances] [dict get $options block] instances"
+  check::say "clock pins: [llength $pins], [expr {[llength $pins] - $blocks}] of the top and $blocks in [llength $check::flat_instances] [dict get $options block] instances ($others pins of the same cells on other clocks left out)"
   check::say [format "insertion: %.3f ns at %s (limit %s ns)" $insertion $last_pin $max_insertion]
   check::say [format "earliest: %.3f ns at %s" $first $first_pin]
   check::say [format "skew: %.3f ns (limit %s ns)" $skew $max_skew]
