@@ -58,7 +58,13 @@ set ::clock_tree_built 1
 read_sdc [lindex $::env(FLOW_MODES) 1]
 set_propagated_clock [all_clocks]
 source $::env(FLOW_RC)
+
+# Extract, and hand the parasitics to the timer through a SPEF file, since the
+# extraction alone leaves the timer without wire delays
 extract_parasitics -ext_model_file $::env(FLOW_RCX)
+set spef $flow_out/${flow_top}_$corner.spef
+write_spef $spef
+read_spef $spef
 
 write_timing_model -library_name ${flow_top}_$corner $flow_out/${flow_top}_$corner.lib
 
@@ -82,6 +88,7 @@ if {$corner eq "slow_1p08V_125C"} {
     close_layers $flow_out/$flow_top.lef {Metal1 Metal2 Metal3} \
         [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $v}] 10.0
     write_verilog $flow_out/$flow_top.v
-    write_spef $flow_out/$flow_top.spef
+    file copy -force $spef $flow_out/$flow_top.spef
     write_sdc $flow_out/$flow_top.sdc
 }
+file delete $spef
