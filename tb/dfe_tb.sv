@@ -1241,6 +1241,7 @@ module dfe_tb;
       $display("FIGURE throughput_msym_s %0.2f", throughput);
       check(throughput >= 81.5, $sformatf("throughput %0.2f Msym/s below 81.5", throughput));
       engine0_limits();
+      feedback_limits();
       check(run.unchecked == 0, "symbols on unknown contexts");
       check_no_drops("workload");
       check_counters("workload");
@@ -1318,6 +1319,102 @@ module dfe_tb;
         check(word === image[64 * w +: 64],
               $sformatf("context word %0d of slot 6 of engine 0 reads %h, the model holds %h", w, word,
                         image[64 * w +: 64]));
+      end
+    endtask
+
+
+    // Drive every feedback tap component against both of its limits on engine 0 and read the taps back.
+    // With zero gain and zero samples the slicer input is the feedback sum alone, so the decisions, and with
+    // them every tap update, follow from the written taps. Each of the seven sets below pushes some components
+    // past a limit, and together they push all sixteen past -2048 and past 2047.
+    task feedback_limits();
+      int tap_sets[7][8][2];
+      logic [63:0] word;
+      logic [1023:0] image;
+      dfe_context written;
+      tap_sets = '{
+        '{'{2047, 0}, '{2047, 0}, '{2047, 0}, '{2047, 0}, '{2047, 0}, '{2047, 0}, '{2047, 0}, '{2047, 0}},
+        '{'{0, -2048}, '{0, 2047}, '{2047, 0}, '{-2048, 0}, '{0, 2047}, '{-2048, 0}, '{-2048, 0}, '{-2048, 0}},
+        '{'{0, 2047}, '{-2048, 0}, '{0, -2048}, '{0, -2048}, '{0, -2048}, '{0, 2047}, '{0, 2047}, '{0, 0}},
+        '{'{0, -2048}, '{0, -2048}, '{0, 2047}, '{0, -2048}, '{2047, 0}, '{-2048, 0}, '{0, -2048}, '{0, 2047}},
+        '{'{2047, 0}, '{0, 2047}, '{-2048, 0}, '{-2048, 0}, '{0, -2048}, '{0, -2048}, '{0, 0}, '{0, 0}},
+        '{'{0, -2048}, '{0, -2048}, '{-2048, 0}, '{2047, 0}, '{-2048, 0}, '{2047, 0}, '{0, 0}, '{0, -2048}},
+        '{'{-2048, 0}, '{2047, 0}, '{0, -2048}, '{0, 2047}, '{0, 0}, '{2047, 0}, '{0, 0}, '{0, 0}}
+      };
+      progress("feedback taps pushed past both limits on engine 0");
+
+      // write slots 8 to 14, all words where the model does not know the slot
+      reg_write32(REG_CTRL, 32'h0);
+      wait_status(32'h1, 32'h1, 20000.0, "engine 0 idle before the feedback tap writes");
+      for (int set = 0; set < 7; set++) begin
+        int k;
+        k = 8 + set;
+        if (engine_model[0].known[k])
+          written = engine_model[0].slot[k].copy();
+        else
+          written = new();
+        written.gain = 0;
+        written.phase = 0;
+        for (int j = 1; j <= FB_TAPS; j++) begin
+          written.fb_i[j] = tap_sets[set][j - 1][0];
+          written.fb_q[j] = tap_sets[set][j - 1][1];
+        end
+        image = written.pack();
+        for (int w = engine_model[0].known[k] ? 10 : 0; w < 16; w++)
+          if (w < 14 || !engine_model[0].known[k])
+            mem_write64(SELECT_CONTEXT, 16 * k + w, image[64 * w +: 64]);
+        engine_model[0].write_slot(k, image);
+      end
+      reg_write32(REG_CTRL, 32'h0000_000F);
+
+      // run the sets as QPSK bursts on zero samples, four channels at a time
+      for (int c = 0; c < 4; c++) begin
+        style[c] = STYLE_CONSTANT;
+        constant_i[c] = 0;
+        constant_q[c] = 0;
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < 4; c++) begin
+          automatic int channel = c;
+          automatic int k = 8 + 4 * round + c;
+          if (k > 14)
+            continue;
+          jobs[0]++;
+          fork
+            begin
+              burst_t x;
+              wait_room(channel);
+              if (next_start[channel] < serial[channel] + START_LEAD)
+                next_start[channel] = serial[channel] + START_LEAD;
+              x = new_burst(channel, k, 24, 1'b0, next_start[channel], ACCEPT);
+              x.modulation = 0;
+              x.mu_f = 7;
+              x.mu_b = 0;
+              x.kg = 0;
+              x.kp = 0;
+              x.ki = 0;
+              next_start[channel] += 2 * 24 + 22;
+              send(x);
+              jobs[0]--;
+            end
+          join_none
+        end
+        wait_jobs();
+        drain(500.0, 50000.0);
+      end
+      for (int c = 0; c < 4; c++)
+        style[c] = STYLE_SIGNAL;
+
+      // read every feedback tap back
+      wait_status(32'h1, 32'h1, 20000.0, "engine 0 idle after the feedback tap bursts");
+      for (int k = 8; k < 15; k++) begin
+        image = engine_model[0].slot[k].pack();
+        for (int w = 10; w < 14; w++) begin
+          mem_read64(SELECT_CONTEXT, 16 * k + w, word);
+          check(word === image[64 * w +: 64],
+                $sformatf("context word %0d of slot %0d of engine 0 reads %h, the model holds %h", w, k, word,
+                          image[64 * w +: 64]));
+        end
       end
     endtask
 
@@ -2580,7 +2677,7 @@ module dfe_tb;
 
     case (test_name)
       "workload": begin
-        run.watchdog_ns = 150000.0;
+        run.watchdog_ns = 250000.0;
         proc.test_workload();
       end
       "bursts": begin
