@@ -272,6 +272,7 @@ module dfe_engine_tb;
         x_q.push_back(sample_part(first_sample + i, 1));
       end
       b.checked = model.run_burst(SLOT, 1'b0, seed_i, seed_q, params, x_i, x_q, 1'b1, result);
+      check(b.checked, $sformatf("burst of %0d symbols on slot %0d, which the model does not know", length, SLOT));
       b.z_i = result.z_i;
       b.z_q = result.z_q;
       command = '0;
