@@ -516,10 +516,13 @@ proc check::load_flat {options corners} {
     read_sdc -mode $mode $sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
+    # The constraints may carry a derate of their own; the option replaces it
     set derate [dict get $options derate]
     if {$derate ne "0"} {
       set_timing_derate -early [expr {1.0 - $derate}]
       set_timing_derate -late [expr {1.0 + $derate}]
+    } else {
+      unset_timing_derate
     }
     lappend modes $mode
   }
