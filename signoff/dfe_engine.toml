@@ -18,6 +18,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The engine at its own ports, for the cases that the top never offers an engine (a request
+# right after reset release, a one-symbol slice, a reset while a credit is out, test mode).
+# It counts for bench and mutants, not at a release.
+[[extra_bench]]
+top = "dfe_engine_tb"
+files = ["model/dfe_model_pkg.sv", "tb/engine/dfe_engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=ports"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfe_engine/func.sdc"]
