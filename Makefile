@@ -2,6 +2,7 @@
 #
 #   make synth|floorplan|place|cts|route|finish|views|early|rules [LEVEL=dfe_engine]
 #   make signoff                  every level to GDS, the sign-off command and the project's checks
+#                                 (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 #   make signoff-level LEVEL=...  the same for one level
 #   make <stage>-<level>          the same for one level, such as place-dfe_top
 #   make ci                       the checks of every landing (benches, mutants, engine
@@ -179,7 +180,8 @@ $(B)/equiv/result.txt: $(B)/place/place.odb $(B)/synth/synth.v $(RTL) $(EQUIV_JO
 
 # sign-off; every run writes into its own folder under the build folder
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BUILD)
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BUILD) $(SIGNOFF_FLAGS)
 # a configuration with a [vars] entry build reads the layout from this build folder
 SIGNOFF_BUILD = $(if $(shell grep -s '^build *=' $(SIGNOFF_CONFIG)),-D build=$(BUILD))
 SHORT := $(LEVEL:dfe_%=%)
