@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/clock_access.tcl
 
 load_stage cts
 pad_large_cells
@@ -9,23 +10,16 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
-# Hold the clock nets above the last buffer level (those that drive a buffer,
-# inverter or clock gate) to Metal4 and Metal5, and route them first
-set trunks {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && (![$master isSequential] || [string match *lgcp* [$master getName]])} {
-            lappend trunks [$net getName]
-            break
-        }
-    }
-}
-set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+# Hold the clock nets above the last buffer level to Metal4 and Metal5, and route them first
+set trunks [clock_trunk_nets]
+set trunk_names [lmap net $trunks {$net getName}]
+set_net_routing -layers Metal4-Metal5 [get_nets $trunk_names]
 puts "clock trunks: [llength $trunks] nets on Metal4 and Metal5"
+
+# Shift the clock cells and ports so that a via stack can reach every trunk pin on a free
+# Metal4 track, and legalize the cells around them
+align_clock_ports $trunks
+settle_clock_cells $trunks
 
 # Leave room on the crowded lower layers
 set_global_routing_layer_adjustment Metal2 0.65
@@ -40,9 +34,18 @@ repair_timing -hold -hold_margin $hold_margin
 repair_antennas -iterations 5
 detailed_placement
 global_route -start_incremental
+settle_clock_cells $trunks
 global_route -end_incremental
 
-detailed_route -first_nets [get_nets $trunks] -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
+detailed_route -first_nets [get_nets $trunk_names] -output_drc $flow_out/drc_first.rpt \
+    -bottom_routing_layer Metal2 -top_routing_layer Metal5
+
+# Route the trunks again from Metal4 up, so that via stacks reach their pins, and put on
+# stacks the pins that the router still reaches by a jog below Metal4
+reroute_clock_trunks $trunks
+stack_clock_access $trunks $flow_out/drc_stack.rpt
+release_clock_cells $trunks
+detailed_route -check_only -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas -report_file $flow_out/antennas.rpt
 
 report_stage_timing
