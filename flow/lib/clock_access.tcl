@@ -114,6 +114,7 @@ proc trunk_cells {trunks} {
     return $cells
 }
 
+# Names of the trunk nets, as a dictionary
 proc trunk_name_set {trunks} {
     set names {}
     foreach net $trunks {
@@ -423,8 +424,10 @@ proc steer_trunk_access {trunks} {
     return $made
 }
 
-# Route the trunk nets again from Metal4 up, with their pins reached by via stacks
-proc reroute_clock_trunks {trunks} {
+# Route the trunk nets again from Metal4 up, with their pins reached by via stacks. The
+# router routes anew every net with wire above its top layer, so that is the level's own;
+# the trunks keep to Metal5 by their net routing layers.
+proc reroute_clock_trunks {trunks top_layer} {
     foreach net $trunks {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -433,7 +436,7 @@ proc reroute_clock_trunks {trunks} {
     }
     set steering [steer_trunk_access $trunks]
     detailed_route -first_nets [get_nets [lmap net $trunks {$net getName}]] \
-        -bottom_routing_layer Metal4 -top_routing_layer Metal5
+        -bottom_routing_layer Metal4 -top_routing_layer $top_layer
     foreach obstruction $steering {
         odb::dbObstruction_destroy $obstruction
     }
@@ -532,6 +535,7 @@ proc via_box {name layer x y} {
     return {}
 }
 
+# Whether a box lies inside one of the boxes
 proc box_inside {box boxes} {
     lassign $box x1 y1 x2 y2
     foreach outer $boxes {
@@ -618,9 +622,9 @@ proc segment_end {piece x y} {
 }
 
 # Plan one trunk pin's access: where the Via1 of the pin leaves for its Via3 by a jog on
-# Metal2 or Metal3, put Via1, Via2 and Via3 on one stack on the Via3's track instead.
-# Returns {removed indices, added pieces} or "" where the access is a stack already or
-# has no simple form.
+# Metal2 or Metal3, put Via1, Via2 and Via3 on one stack instead. Returns {removed
+# indices, added pieces, points, pin} or "" where the access is a stack already or has no
+# simple form.
 proc plan_stack {pieces iterm} {
     set boxes [pin_boxes $iterm]
     set index 0
@@ -765,7 +769,7 @@ proc by_distance {x a b} {
 }
 
 # Height at which a Via1 fits inside the pin on track x, nearest to y3 and on a Metal3
-# track where one is; returns {y via} or {}
+# track where one is, tried on the 5 nm grid; returns {y via} or {}
 proc stack_height {boxes x y3 first excluded} {
     set pitch3 [ord::microns_to_dbu 0.42]
     set y ""
@@ -775,21 +779,13 @@ proc stack_height {boxes x y3 first excluded} {
         lassign $box - by1 - by2
         for {set yy $by1} {$yy <= $by2} {incr yy 5} {
             set candidate [fitting_via1 $boxes $x $yy $first]
-            if {$candidate eq "" || "$x $yy" in $excluded} {
+            if {$candidate eq "" || [list $x $yy] in $excluded} {
                 continue
             }
             set cost [expr {abs($yy - $y3) + ($yy % $pitch3 ? 100000 : 0)}]
             if {$y eq "" || $cost < $best} {
                 set y $yy
                 set best $cost
-                set name $candidate
-            }
-        }
-        for {set yy [expr {($by1 / $pitch3) * $pitch3}]} {$yy <= $by2} {incr yy $pitch3} {
-            set candidate [fitting_via1 $boxes $x $yy $first]
-            if {$candidate ne "" && "$x $yy" ni $excluded && ($y eq "" || abs($yy - $y3) < $best)} {
-                set y $yy
-                set best [expr {abs($yy - $y3)}]
                 set name $candidate
             }
         }
@@ -852,7 +848,7 @@ proc apply_plans {pieces plans} {
     return [concat $kept $added]
 }
 
-# Markers of a check report, as {layer x1 y1 x2 y2} in database units
+# Markers of a check report, as {layer x1 y1 x2 y2 nets} in database units
 proc drc_markers {path} {
     set markers {}
     set sources {}
@@ -908,6 +904,7 @@ proc put_stacks {trunks} {
     return $changes
 }
 
+# A net by its name in a check report, with or without escapes
 proc find_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -917,12 +914,12 @@ proc find_net {name} {
     return $net
 }
 
-# Stack the trunk pins whose Via1 jogs on Metal2 or Metal3 to its Via3. The other nets
-# that a stack meets, trunks too, are routed again around it, three times at most, since
-# the router may move a trunk and jog anew; the next pass stacks those jogs. Then a stack that a rule violation lies near is taken back, and its
-# pin tries its next stack place, three times at most.
+# Stack the trunk pins whose Via1 jogs on Metal2 or Metal3 to its Via3. In the first three
+# passes the other nets that a stack meets, trunks too, are routed again around it; the
+# router may move a trunk and jog anew, which the next pass stacks. In the later passes a
+# stack that a rule violation lies near is taken back, and its pin tries its next place.
 set stack_excluded {}
-proc stack_clock_access {trunks report} {
+proc stack_clock_access {trunks report top_layer} {
     set trunk_names [trunk_name_set $trunks]
     set margin [ord::microns_to_dbu 1.0]
     set ::stack_excluded {}
@@ -957,7 +954,7 @@ proc stack_clock_access {trunks report} {
                 }
             }
             puts "clock access: [dict size $others] nets beside the stacks routed again"
-            detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5
+            detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer
             continue
         }
 

@@ -42,9 +42,11 @@ detailed_route -first_nets [get_nets $trunk_names] -output_drc $flow_out/drc_fir
 
 # Route the trunks again from Metal4 up, so that via stacks reach their pins, and put on
 # stacks the pins that the router still reaches by a jog below Metal4
-reroute_clock_trunks $trunks
-stack_clock_access $trunks $flow_out/drc_stack.rpt
+reroute_clock_trunks $trunks Metal5
+stack_clock_access $trunks $flow_out/drc_stack.rpt Metal5
 release_clock_cells $trunks
+
+# Check the layout, and set the routing layers back for later steps
 detailed_route -check_only -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas -report_file $flow_out/antennas.rpt
 
