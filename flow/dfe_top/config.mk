@@ -32,4 +32,4 @@ MODES := func constraints/dfe_top/func.sdc shift constraints/dfe_top/shift.sdc
 FLOORPLAN_SCRIPTS := flow/dfe_top/floorplan.tcl flow/dfe_top/grid.tcl flow/lib/floorplan.tcl \
                      flow/lib/power.tcl flow/lib/scan.tcl
 PLACE_SCRIPTS := flow/dfe_top/place.tcl flow/dfe_top/scan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
-ROUTE_SCRIPTS := flow/dfe_top/route.tcl flow/lib/floorplan.tcl
+ROUTE_SCRIPTS := flow/dfe_top/route.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl

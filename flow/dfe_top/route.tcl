@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/clock_access.tcl
 
 load_stage cts
 pad_large_cells
@@ -14,18 +15,9 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
 # Hold the clock nets above the last buffer level (those that drive a buffer, inverter, clock gate or
 # engine) to Metal4 and Metal5, and route them first
-set trunks {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && (![$master isSequential] || [string match *lgcp* [$master getName]])} {
-            lappend trunks [$net getName]
-            break
-        }
-    }
-}
-set_net_routing -layers Metal4-Metal5 [get_nets $trunks]
+set trunks [clock_trunk_nets]
+set trunk_names [lmap net $trunks {$net getName}]
+set_net_routing -layers Metal4-Metal5 [get_nets $trunk_names]
 puts "route: [llength $trunks] clock trunk nets on Metal4 and Metal5"
 
 # Add a diode beside a pin, on the pin's net
@@ -68,6 +60,11 @@ puts "route: $diodes diodes at the engines' edges"
 global_connect
 detailed_placement
 
+# Shift the clock cells and ports so that a via stack can reach every trunk pin on a free
+# Metal4 track, and legalize the cells around them
+align_clock_ports $trunks
+settle_clock_cells $trunks
+
 # Leave room on the crowded lower layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -90,12 +87,13 @@ repair_timing -hold -hold_margin $hold_margin
 repair_antennas -iterations 5
 detailed_placement
 global_route -start_incremental
+settle_clock_cells $trunks
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing
 file rename -force $flow_out/timing.txt $flow_out/repaired_timing.txt
 
-detailed_route -first_nets [get_nets $trunks] -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+detailed_route -first_nets [get_nets $trunk_names] -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 
 # Signal nets named in a violation left by the router, from its report
 proc nets_of_violations {report} {
@@ -130,6 +128,15 @@ if {[llength $left]} {
     global_route -end_incremental
     detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 }
+
+# Route the trunks again from Metal4 up, so that via stacks reach their pins, and put on
+# stacks the pins that the router still reaches by a jog below Metal4
+reroute_clock_trunks $trunks TopMetal1
+stack_clock_access $trunks $flow_out/drc_stack.rpt TopMetal1
+release_clock_cells $trunks
+
+# Check the layout
+detailed_route -check_only -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 check_antennas -report_file $flow_out/antennas.rpt
 
 report_stage_timing
