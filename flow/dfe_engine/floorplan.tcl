@@ -30,6 +30,15 @@ cut_rows -halo_width_x 3.84 -halo_width_y 3.78
 
 place_pins_south $pin_groups $pin_layer $pin_pitch $pin_gap
 
+# Put the clock pin on Metal4, half a pin pitch east of its place and so off the reserved track.
+# The top's clock trunk then reaches it on Metal4 from the spine, where a Metal2 pin would need a
+# Metal2 wire under the engine's edge, which the clock layer rule counts.
+set clock_pin [lindex [[[ord::get_db_block] findBTerm clk_core] getBPins] 0]
+set clock_box [lindex [$clock_pin getBoxes] 0]
+set clock_x [expr {[ord::dbu_to_microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]] + $pin_pitch / 2.0}]
+place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0.5] -pin_size {0.2 1.0}
+puts "clock pin clk_core on Metal4 at x = $clock_x"
+
 pad_large_cells
 
 # Swap the flops before the grid is built
