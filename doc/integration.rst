@@ -53,9 +53,8 @@ Outline and notch
 =================
 
 The block is a 2:1 box, W = 2H, with its north-east quarter [W/2, W] x [H/2, H] notched out for the FEC
-decoder. With the first engine outline it is about 4,600 by 2,300 um, and it grows with the engine (see the
-design specification, section Floorplan). The outline is frozen at RTL freeze and is taken from the LEF
-abstract.
+decoder. Its outline, frozen at RTL freeze, is 5,652.48 by 2,826.24 um, with the notch from (2,826.24,
+1,413.12) (see the design specification, section Floorplan).
 
 Pins lie on these edges:
 

@@ -675,7 +675,9 @@ cell area before scan, repair and clock tree, over the cell limit of 34,000. At 
 (738,017 + 93,181) / 0.5 = 1.66 mm2, about 1,410 by 1,180 um at 1.2:1.
 
 The context SRAM lies along the north edge with its pins facing down into the logic. Every engine pin is on
-the south edge, where the engine faces its spine at the top. Signals use Metal1 to Metal5, and the supply grid
+the south edge, where the engine faces its spine at the top. The pins are on Metal2 at a 1.92 um pitch, but for
+``clk_core``, which stands on Metal4 half a pitch off a reserved track, so that the top's clock trunk reaches it
+on Metal4. Signals use Metal1 to Metal5, and the supply grid
 uses Metal5 and TopMetal1 (see Power).
 
 Top
@@ -765,6 +767,14 @@ insertion is at most 5.1 ns and skew at most 0.7 ns, measured by the project's o
 ``clk_fe`` and ``clk_reg`` have trees at the top only. Clock nets above the final buffer level use Metal4 and
 Metal5 only and stay off the reserved tracks. The port budgets count from the mean clock arrival at the
 registers.
+
+A clock cell's Metal1 pin often admits a via only on a reserved track, or in a bar too narrow for the router
+to put its via on the track, and the router then jogs on Metal2 or Metal3, which the rule counts. The route
+stage of both levels therefore moves each clock cell by up to three sites to a place where every pin on a
+trunk net takes a plain via stack on a free Metal4 track, moves a clock port that lies on a reserved track by
+half a pin pitch, routes the trunk nets again from Metal4, and replaces the jogs that remain by via stacks
+(run records "Clock layer rule on the routed engine" and "Core clock through the hierarchy and clock layers at
+the top").
 
 
 Scan
