@@ -473,9 +473,21 @@ proc check::liberty_facts {files} {
   return $facts
 }
 
+# Propagate a mode's clocks, and set its derate, which replaces any derate of its constraints
+proc check::time_mode {mode derate} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+  if {$derate ne "0"} {
+    set_timing_derate -early [expr {1.0 - $derate}]
+    set_timing_derate -late [expr {1.0 + $derate}]
+  } else {
+    unset_timing_derate
+  }
+}
+
 # Read and link the levels' netlists, their constraints and parasitics for flat timing.
 # Returns the scenes, MODE_slow and MODE_fast for each mode given with --sdc MODE=FILE.
-proc check::load_flat {options corners} {
+proc check::load_flat {options corners {cut_ports 0}} {
   foreach corner $corners {
     set libs [dict get $options lib-$corner]
     if {[llength $libs] == 0} {
@@ -506,7 +518,10 @@ proc check::load_flat {options corners} {
   check::say "linked $top with [llength $instances] instances of $block: [join $instances {, }]"
   variable flat_instances $instances
 
-  # Read the constraints of each mode, with propagated clocks and the derate
+  # Read the constraints of each mode, with propagated clocks and the derate. With
+  # cut_ports, paths from and to the top's ports are cut: their budgets count from the
+  # registers' mean clock arrival, which the constraints can measure only in a flow session
+  # with its scenes, and the sign-off command times them at the top.
   set modes {}
   foreach item [dict get $options sdc] {
     if {![regexp {^(\w+)=(.+)$} $item -> mode sdc]} {
@@ -514,15 +529,10 @@ proc check::load_flat {options corners} {
     }
     check::readable $sdc
     read_sdc -mode $mode $sdc
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-    # The constraints may carry a derate of their own; the option replaces it
-    set derate [dict get $options derate]
-    if {$derate ne "0"} {
-      set_timing_derate -early [expr {1.0 - $derate}]
-      set_timing_derate -late [expr {1.0 + $derate}]
-    } else {
-      unset_timing_derate
+    check::time_mode $mode [dict get $options derate]
+    if {$cut_ports} {
+      set_false_path -from [all_inputs -no_clocks]
+      set_false_path -to [all_outputs]
     }
     lappend modes $mode
   }

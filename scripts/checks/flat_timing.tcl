@@ -15,7 +15,8 @@ proc main {options} {
   }
   set report [check::need $options report]
   check::open_report $report "flat timing of [dict get $options top] with [dict get $options block] netlists"
-  set scenes [check::load_flat $options {slow fast}]
+  set scenes [check::load_flat $options {slow fast} 1]
+  check::say "paths from and to the top's ports: cut (the sign-off command times them against their budgets)"
   check::say "derate: [dict get $options derate] early and late"
 
   # Report the parasitics that the files left out
@@ -32,7 +33,7 @@ proc main {options} {
     set hold [sta::worst_slack -min -scene $scene]
     set setup_total [sta::total_negative_slack -max -scene $scene]
     set hold_total [sta::total_negative_slack -min -scene $scene]
-    if {$setup eq "" || $hold eq ""} {
+    if {$setup eq "" || $hold eq "" || $setup > 1e30 || $hold > 1e30} {
       check::fail "scene $scene has no timed path"
     }
     set verdict PASS

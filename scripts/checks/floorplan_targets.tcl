@@ -111,7 +111,8 @@ proc placed_edge {edge orient} {
   return [string map [dict get $flips $orient] $edge]
 }
 
-# Scan data continuations reached from a net, through buffers, inverters and latches
+# Scan data continuations reached from a net, through buffers, inverters and latches; hold
+# repair can string several delay cells on a scan path, so up to 16 of them are followed
 proc scan_hops {net depth} {
   global facts scan_engines
   set hops {}
@@ -139,7 +140,7 @@ proc scan_hops {net depth} {
     set fact [dict get $facts $master]
     if {$pin in [dict get $fact scan_in]} {
       lappend hops [list flop $inst]
-    } elseif {$depth < 3 && [dict get $fact kind] ne "ff" && $pin in {A D}} {
+    } elseif {$depth < 16 && [dict get $fact kind] ne "ff" && $pin in {A D}} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend hops {*}[scan_hops [$output getNet] [expr {$depth + 1}]]
