@@ -109,6 +109,20 @@ proc stitch_top_chains {chains band domains engines} {
             }
             set strip [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
             set order [serpentine $strip $band_dbu]
+
+            # End no piece on a synchronizer's first stage, which would then feed a lockup latch or
+            # an engine's scan input: swap it with the last flop before it that is none
+            set last [expr {[llength $order] - 1}]
+            set swap $last
+            while {$swap >= 0 && [synchronizer_first_stage [lindex $order $swap]]} {
+                incr swap -1
+            }
+            if {$swap < 0} {
+                error "scan: chain $chain on $domain holds only synchronizer first stages"
+            }
+            set tail [lindex $order $last]
+            set order [lreplace $order $last $last [lindex $order $swap]]
+            set order [lreplace $order $swap $swap $tail]
             set head [lindex $order 0]
 
             # change of domain
