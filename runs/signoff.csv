@@ -1,15 +1,15 @@
 name,figure,value
 dfe_engine,bench_throughput_msym_s,81.85
-dfe_engine,cell_area_um2,694603
+dfe_engine,cell_area_um2,693431
 dfe_engine,core_area_um2,1.59603e+06
 dfe_engine,die_area_um2,1.63488e+06
 dfe_engine,excepted_endpoints,438
 dfe_engine,exceptions,5
-dfe_engine,hold_slack_ns,0.056169
+dfe_engine,hold_slack_ns,0.073015
 dfe_engine,max_delays_ns,7.3
 dfe_engine,period_ns,7.3
-dfe_engine,power_mw,33.8585
+dfe_engine,power_mw,23.7283
 dfe_engine,setup_slack_ns,0
 dfe_engine,synth_cells,38117
 dfe_engine,timed_endpoints,28067
-dfe_engine,wire_length_um,2.14233e+06
+dfe_engine,wire_length_um,2.13996e+06
