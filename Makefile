@@ -89,7 +89,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(LEVEL): inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan place cts route finish views signoff early check equiv trial \
+.PHONY: FORCE synth floorplan place cts route eco finish views signoff early check equiv trial \
         image image-routed clean-level
 
 # synthesis
@@ -141,7 +141,15 @@ $(eval $(call layout_stage,floorplan,$(B)/synth/synth.v,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call layout_stage,place,$(B)/floorplan/floorplan.odb,$(PLACE_SCRIPTS)))
 $(eval $(call layout_stage,cts,$(B)/place/place.odb,$(CTS_SCRIPTS)))
 $(eval $(call layout_stage,route,$(B)/cts/cts.odb,$(ROUTE_SCRIPTS)))
-$(eval $(call layout_stage,finish,$(B)/route/route.odb,$(FINISH_SCRIPTS)))
+
+# A level whose config.mk names ECO_SCRIPTS repairs its routed database in an ECO
+# stage, which the finish stage then starts from
+FINISH_FROM := $(if $(ECO_SCRIPTS),eco,route)
+export FLOW_FINISH_FROM := $(FINISH_FROM)
+ifneq ($(ECO_SCRIPTS),)
+$(eval $(call layout_stage,eco,$(B)/route/route.odb,$(ECO_SCRIPTS)))
+endif
+$(eval $(call layout_stage,finish,$(B)/$(FINISH_FROM)/$(FINISH_FROM).odb,$(FINISH_SCRIPTS)))
 
 # Views: one session for each corner, since a session with several corners gives
 # every view the slow clock-to-output
