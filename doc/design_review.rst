@@ -81,24 +81,23 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
      - high
      - Every stack has at most two cut columns, centred at x = 1.92k + 0.96, and the strap offsets are chosen
        to put it there. The free-track rule counts the pads.
-     - Free-track rule on each level's routed layout: 0 in the engine (``dfe_engine_rules_1``). At the top
-       it counts 4,288 pieces inside the engine abstracts on their SRAM shapes, which the rule does not yet
-       exempt, so the top's count is open.
+     - Free-track rule on each level's routed layout: 0 in the engine (``dfe_engine_signoff_3``) and 0 at
+       the top (``dfe_top_signoff_2``), where the rule exempts the SRAMs inside the engines from the
+       engine's own DEF (4,288 pieces counted there before the exemption, ``dfe_top_signoff_1``).
    * - 9
      - At the slow corner SRAM read data appears 5.2 to 5.4 ns after the clock (about 5.66 ns derated), which
        leaves about 1.1 ns of the period. A buffer 1 to 3 mm from the sequencer cannot be read in that time.
      - high
      - Every SRAM wrapper registers DOUT in flops along the pin edge, before any selection, and every read
        latency counts the extra cycle.
-     - Slow-corner slack of sign-off on the routed engine (``dfe_engine_signoff_2``) and the routed top
-       (``dfe_top_signoff_1``), every SRAM read path included: both met.
+     - Slow-corner slack of sign-off on the routed engine (``dfe_engine_signoff_3``) and the routed top
+       (``dfe_top_signoff_2``), every SRAM read path included: both met.
    * - 10
      - The nine hub SRAMs have only vertical Metal4 supply pins, and the top's grid had Metal5 only over its
        rows, so none of their 27 supply pins joins the grid.
      - medium
      - A macro grid of Metal5 straps across every hub SRAM's supply pins, joined to the TopMetal1 straps.
-     - Macro, grid and IR checks of sign-off on the top's routed layout (``dfe_top_signoff_1``): all pass,
-       with 0.37% of static drop.
+     - Macro, grid and IR checks of sign-off on the top's routed layout (``dfe_top_signoff_2``): all pass.
    * - 11
      - Traffic runs and only ``rst_fe_n`` is asserted. If the core-side buffer logic took that reset as an
        asynchronous clear, its pointers would change at any point of the core cycle while the sequencer, not in

@@ -31,3 +31,5 @@ dfe_top_route_3,dfe_top,ea645a5,place,4,0.000,0.000,-0.591,,,,,setup slack witho
 dfe_top_route_3,dfe_top,ea645a5,cts,4,0.000,0.000,0.000,,,,,3050 clock buffers; setup slack +0.429 ns
 dfe_top_route_3,dfe_top,ea645a5,route,4,0.000,0.000,0.000,27 gcell edges,0,8761446,,1068 clock trunks on Metal4-Metal5; 607 hold buffers; one net routed again below TopMetal1; 0 antenna violations
 dfe_top_route_3,dfe_top,ea645a5,finish,4,0.000,0.000,0.000,,0,8761446,,sign-off slack +0.355 setup +0.048 hold; electrical passes; clock layer rule 2000 and free track rule 4288 violations open; GDS merged
+dfe_top_signoff_2,dfe_top,905cbce,signoff,4,0.002,,0.052,,0,,43096,whole sign-off OPEN on size only; DRC LVS pass; clock skew 0.476 ns flat; clock layer rule 14
+dfe_engine_signoff_3,dfe_engine,d465f71,signoff,4,0.000,,0.073,,0,693431,38117,whole sign-off PASS; clock layer rule 0

@@ -10,36 +10,37 @@ canceller for every channel on its idle samples, and merges the soft symbols for
 
 ![Routed top level: the four engines, the hub in the south-west and the notch in the north-east](runs/dfe_top_routed.png)
 
-The design is not signed off. The table below gives each target against the latest measured
-result; `signoff/pending` lists every open item with its figure.
+The design is not signed off: the engine gives SIGNOFF PASS, the top gives SIGNOFF OPEN with
+its cell count over the bar, and the top's clock layer rule counts 14. The table gives each
+target against the latest measured result; `signoff/pending` lists every open item.
 
-Figures come from `signoff run` unless marked as the flow's or the project's own. Engine figures are
-from run `dfe_engine_signoff_2` (layout scripts of 9bde63d, engine RTL equal to that of 3966c46; see
-`runs/dfe_engine_signoff_2.rst`); top figures from run `dfe_top_signoff_1` on the routed top of
-`dfe_top_route_3` (RTL of 3966c46, constraints and configuration of b4c3828; see
-`runs/dfe_top_signoff_1.rst`); bench figures from the testbench at b4c3828.
+Figures come from `signoff run` unless marked as the project's own checks. Engine figures are
+from run `dfe_engine_signoff_3` at d465f71 (`runs/dfe_engine_signoff_3.rst`); top figures from
+run `dfe_top_signoff_2` at 905cbce (`runs/dfe_top_signoff_2.rst`), both started by `make signoff`.
 
 | target | limit | engine (`dfe_engine`) | top (`dfe_top`) | state |
 |---|---|---|---|---|
-| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.355 ns | met |
-| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.056 ns | +0.048 ns | met |
-| front-end 102.4 MHz, register port 50 MHz | met | - | met (slack check passes every mode and corner) | met |
+| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.002 ns | met |
+| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.052 ns | met |
+| front-end 102.4 MHz, register port 50 MHz | met | - | slack check passes every mode and corner | met |
 | port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack and sdc checks pass | met |
+| flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latches), hold +0.098 ns slow, +0.052 ns fast; port paths left to sign-off | met |
 | soft-symbol throughput | >= 81.5 Msym/s | - | 81.85 Msym/s (testbench workload) | met |
 | decision loop | <= 4 cycles | assertion in every run | - | met |
 | burst to burst | <= 36 idle cycles | assertion in every run | longest gap at the port 41 cycles (P + 36 + 3 allowed) | met |
-| cells | 17,000 planned (34,000 limit) / 13,500 planned (27,000) | 38,117 (37,028 logic) | 43,122 (41,419 logic, 40,500 allowed) | engine over the plan, top over the limit |
-| partition utilization | 50% | 49.3% | 55.3% | met |
-| static IR drop | 1.5% per level | 0.12% | 0.37% | met |
-| clock insertion through the hierarchy | <= 5.1 ns | 1.58 ns inside | 2.86 ns at the top's registers | flat figure not run |
-| clock skew through the hierarchy | <= 0.7 ns | 0.19 ns | about 0.86 ns (estimate from views) | open |
-| DRC, LVS | 0, clean | 0, clean | not run | engine met |
-| clock layers rule | 0 | 640 | about 2,000 | open |
-| padding rule | 0 | 0 | 0 | met |
-| free Metal4 tracks rule | 0 | 0 | 4,288 (inside engine abstracts) | open |
-| coverage | 90% lines and branches | 94.6%, 92.4% | 99.2%, 97.9% | met |
-| mutants | 26 of 30 and 14 of 20 | 24 of 30, 19 of 20 | 28 of 30, 16 of 20 | engine open |
-| sign-off verdict | SIGNOFF PASS | FAIL on mutants only (26 checks pass) | parts only, not a whole run | open |
+| cells | 17,000 planned (34,000 limit) / 13,500 planned (27,000) | 38,117 (37,028 logic) | 43,096 (41,399 logic, 40,500 allowed) | engine over the plan, top over the bar |
+| partition utilization | 50% | 49.3% | 55.4% | met |
+| static IR drop | 1.5% per level | 0.11% | 0.26% | met |
+| core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.98 ns slow, 1.25 ns fast | met |
+| core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.476 ns slow, 0.211 ns fast | met |
+| DRC, LVS | 0, clean | pass | pass (merged GDS with the four engines) | met |
+| clock layers rule (project check) | 0 | 0 | 14 | top open |
+| padding rule (project check) | 0 | 0 | 0 | met |
+| free Metal4 tracks rule (project check) | 0 | 0 | 0 | met |
+| scan shift, four-state (project checks) | pass | scan shift pass | both pass | met |
+| coverage | 90% lines and branches | 99.38%, 99.15% | 99.22%, 98.15% | met |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 (25 of 30 by the top-level testbench alone, which a release counts) | 28 of 30, 16 of 20 | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (size) | top open |
 
 RTL freeze is declared at commit 3966c46. The engine outline is 1,386.24 by 1,179.36 um (die
 1.635 mm2, core 1.596 mm2); the top outline is 5,652.48 by 2,826.24 um with its north-east quarter
