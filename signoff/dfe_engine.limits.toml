@@ -1,7 +1,7 @@
 # Equalizer engine partition, placed four times in dfe_top.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                  # twice the planned 17,000 cells
+cells = 76000                  # twice the planned 38,000 cells, corrected from the first synthesis at LANES = 4
 
 [limits]
 ir_drop_pct = 1.5              # half of the block's 3% static drop; the top takes the other half
@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# Outline of RTL freeze: 1,386.24 by 1,179.36 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1634877

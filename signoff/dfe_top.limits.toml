@@ -1,7 +1,7 @@
 # Segura-DFE top level, with four hardened dfe_engine partitions.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 27000                  # twice the planned 13,500 cells of the top's own
+cells = 86000                  # twice the planned 43,000 cells of the top's own, corrected from the first synthesis
 
 [limits]
 ir_drop_pct = 1.5              # half of the block's 3% static drop; each engine takes the other half
@@ -78,3 +78,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_throughput_msym_s"
 min = 81.5
+
+# Outline of RTL freeze: the 5,652.48 by 2,826.24 um box, its north-east quarter notched for the FEC decoder
+[[goal]]
+figure = "die_area_um2"
+max = 15975266
