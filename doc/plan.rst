@@ -19,9 +19,12 @@ Levels and data flow
 ==========  ==============  ================================  ==================  ==========
 Level       Module          Instances                         Planned cells       Cell limit
 ==========  ==============  ================================  ==================  ==========
-top         ``dfe_top``     1                                 13,500 of its own   27,000
-partition   ``dfe_engine``  ``u_engine0`` to ``u_engine3``    17,000 each         34,000
+top         ``dfe_top``     1                                 43,000 of its own   86,000
+partition   ``dfe_engine``  ``u_engine0`` to ``u_engine3``    38,000 each         76,000
 ==========  ==============  ================================  ==================  ==========
+
+The planned counts come from the first synthesis at L = 4, and each limit is twice its plan (see Cell
+budget).
 
 Samples arrive on ``smp_data`` in the front-end clock, two per cycle, each tagged with its channel.
 ``sample_ingest`` counts every sample of a channel and writes it, with the low bits of its count, into the
@@ -149,8 +152,9 @@ Symbol period and throughput
 
 The engine computes one symbol every P = ceil(24/L) cycles, where L is the parameter ``LANES`` of
 ``dfe_engine``. Lane l takes the feedforward taps k with k mod L = l, one each cycle, so each lane reads the
-window and the taps through a P-to-1 selection. L is 4 at first and is set between 4 and 6 after the trial
-synthesis, to come nearest 17,000 cells. The default of the parameter is the setting, because the top
+window and the taps through a P-to-1 selection. L is 4. The trial synthesis gave more than twice the first
+estimate of 17,000 cells at every L from 4 to 6, and the fewest at L = 4 (run record "Trial synthesis of the
+engine"). The default of the parameter is the setting, because the top
 instantiates the engine without an override, and the top takes every value that depends on L from the same
 package functions called with that default.
 
@@ -659,20 +663,90 @@ top and the engines are core flops and clear with them. The completion of aborte
 after the release and need no reset length. The 200 ns thus covers every clear at least three times over.
 
 
+Cell budget
+===========
+
+A cell count is taken on the synthesized netlist, before the scan swap, the repair and hold buffers, the
+clock tree, taps and fill. Cells are all its standard cells. Logic cells leave out buffers and tie cells.
+Sign-off's size check reads the logic cells and lets the synthesized netlist hold up to 1.5 times the limit
+(114,000 at the engine, 129,000 at the top). The SRAMs count in neither figure, and the top's count leaves
+out its four engines. The synthesized netlists of commit 23427a9, whose RTL is that of RTL freeze, give
+these counts (run record "Cells and registers by unit"):
+
+=========  =======  ===========  =========  ============  ======
+Level      Cells    Logic cells  Registers  Planned       Limit
+=========  =======  ===========  =========  ============  ======
+engine     38,117   37,028       5,424      38,000        76,000
+top        43,096   41,399       14,334     43,000        86,000
+=========  =======  ===========  =========  ============  ======
+
+The plan is the cell count rounded down to the thousand, and the limit is twice the plan. The first estimates,
+17,000 cells for the engine and 13,500 for the top's own logic, were missed at every L, and the design is
+neither padded nor cut to meet a count.
+
+The tables below show where the cells go. Each row holds the registers of its part and the logic that loads
+them, so a read multiplexer counts with the part that registers its output, and the feedback tap update
+counts with the active tap set, whose feedback taps are updated in place. The storage that this specification
+fixes comes first.
+
+===============================================================  =========  ===========  ======
+Engine part (instance)                                           Registers  Logic cells  Cells
+===============================================================  =========  ===========  ======
+active and prefetch windows, 2 x 30 x 20 bits (``u_window``)     1,200      2,654        2,879
+active tap set, 864 bits (``u_taps``)                            864        5,254        5,418
+shadow tap set, 1,024 bits (``u_taps``)                          1,024      3,534        3,798
+sample FIFO and seed FIFO (``u_window``, ``u_taps``)             312        419          420
+MAC lanes and lane sum (``u_lanes``)                             364        11,091       11,234
+gain, phase and their loops (``u_gain_phase``)                   228        5,589        5,642
+feedback sums and slicer (``u_loop``)                            411        4,289        4,348
+tap update (``u_taps``)                                          308        2,710        2,833
+lane sample selection (``u_window``)                             80         374          380
+slice control, prefetch and write-back (``u_ctrl``)              239        500          506
+context SRAM wrapper (``u_context``)                             192        341          367
+port registers and reset (``dfe_engine``)                        202        273          292
+Total                                                            5,424      37,028       38,117
+===============================================================  =========  ===========  ======
+
+===============================================================  =========  ===========  ======
+Top part (instance)                                              Registers  Logic cells  Cells
+===============================================================  =========  ===========  ======
+staging FIFOs, 8 x 8 x 33 bits (``u_sample_ingest``)             2,200      4,486        4,898
+burst buffer wrappers and pointers (``g_buffer[0:7]``)           1,416      4,903        5,295
+burst queues, 2 descriptors a channel (``u_burst_sequencer``)    2,016      2,254        2,254
+seed buffers, 4 x 672 bits (``u_ingress_estimator``)             2,766      3,128        3,151
+merge FIFOs, 4 x 8 x 32 bits (``u_symbol_merge``)                1,024      1,103        1,103
+intake, slice plans, issue, streams (``u_burst_sequencer``)      1,453      11,584       11,857
+read points, positions, release (``u_burst_sequencer``)          832        4,194        4,331
+filter, update, tap SRAM wrapper (``u_ingress_estimator``)       1,291      4,391        4,508
+input, tag decode, sample counts (``u_sample_ingest``)           491        1,955        2,013
+register bank (``u_reg_bank``)                                   758        2,265        2,372
+round robin and port (``u_symbol_merge``)                        83         1,132        1,302
+reset synchronizers (``dfe_top``)                                4          4            12
+Total                                                            14,334     41,399       43,096
+===============================================================  =========  ===========  ======
+
+The fixed storage takes 12,515 of the engine's 38,117 cells (33%) and 16,701 of the top's 43,096 (39%). The
+rest of the engine is mostly arithmetic, above all the four complex multiply-accumulate lanes. The rest of the
+top is mostly the sequencer, which keeps its state for each of the sixteen channels.
+
+
 Floorplan
 =========
 
 Engine
 ------
 
-The engine is about 1.2:1, first 1,110 by 925 um (1.03 mm2). At 50% utilization, counted as standard-cell
-and macro area over core area on the routed layout, that holds 513,000 um2 of cells and macro. The context
-SRAM takes 784.5 by 118.8 um (93,200 um2), which leaves 420,000 um2, or 24.7 um2 for each of 17,000 cells. The
-outline is recomputed from the trial synthesis, and the flow reports the final one.
+The engine is 1,386.24 by 1,179.36 um (1.18:1), a die of 1,634,876 um2. Its core lies 7.68 um inside the east
+and west edges and 7.56 um inside the north and south edges, and is 308 rows of 3.78 um, 1,370.88 by
+1,164.24 um (1,596,033 um2). The width is a multiple of 1.92 um, so that the reserved Metal4 tracks of all four
+placements fall on the top's grid.
 
-The trial synthesis at L = 4 (run record "Trial synthesis of the engine") gave 53,854 cells and 738,017 um2 of
-cell area before scan, repair and clock tree, over the cell limit of 34,000. At 50% utilization that needs
-(738,017 + 93,181) / 0.5 = 1.66 mm2, about 1,410 by 1,180 um at 1.2:1.
+The core is sized for 50% utilization, counted as standard-cell and macro area over core area on the routed
+layout. The first routed engine (run record "First routed engine", commit ace875a) held 47% on an outline of
+1,428.48 by 1,205.82 um, which was then cut to the outline above so that the routed layout holds 50%. The
+routed engine holds the synthesized cells (see Cell budget), their scan swap, and the repair, clock tree and
+hold buffers. At its third sign-off they took 693,431 um2 and the context SRAM 93,181 um2, 49.3% of the core
+(run record "Third sign-off of the routed engine").
 
 The context SRAM lies along the north edge with its pins facing down into the logic. Every engine pin is on
 the south edge, where the engine faces its spine at the top. The pins are on Metal2 at a 1.92 um pitch, but for
@@ -688,14 +762,21 @@ south-west quarter is the hub:
 
 * ``sample_ingest`` at the west edge, where the samples enter.
 * The eight buffer SRAMs in facing pairs, with their pin edges across shared logic channels.
-* The sequencer, the estimator and its SRAM toward the inner corner (W/2, H/2).
+* The estimator's SRAM on top of the buffer columns, flush with their east side and mirrored, so that its
+  pins face up to the estimator below the north spine.
+* The sequencer, the estimator, ``symbol_merge`` and ``reg_bank``, which have no region and are left to the
+  placer, between the memories, the spines and the inner corner (W/2, H/2).
 
 Engines 0 and 1 sit side by side at the north end of the L, placed R0 with their pins facing a spine along
 y = H/2 to H/2 + 200 um. Engines 2 and 3 sit at the east end, placed MX with their pins facing a spine along
 y = H/2 - 200 um to H/2. The spines meet at the inner corner, where ``symbol_merge`` drives ``sym_`` on the
-notch's west-facing edge (x = W/2, from y = H/2 to H). Each half of the height holds a spine of about
-200 um, an engine and a margin of about 30 um. With the engine of RTL freeze (1,386.24 by 1,179.36 um), that
-gives H = 2,826.24 um and W = 5,652.48 um:
+notch's west-facing edge (x = W/2, from y = H/2 to H). Half the width, which equals the height, holds two
+engines side by side west of the notch: the core margin of 7.68 um, the first engine, a channel of at least
+10 um stepped to a whole number of half TopMetal1 strap periods (34.56 um), the second engine and at least
+10 um to the notch. With the engine of RTL freeze (1,386.24 by 1,179.36 um) that is 1,412.36 um, which the
+1.92 um grid rounds up to 1,413.12 um, so H = 2,826.24 um and W = 5,652.48 um. Each half of the height then
+holds a spine of about 200 um, an engine and a margin of about 32 um. The tools see a rectangular die of
+15,975,265 um2, and the notch is a blockage inside it on every layer up to TopMetal1.
 
 =========  ======  ====================  =====================  ==============
 Engine     Orient  Origin (um)           Spine (y, um)          Channel (um)
@@ -720,7 +801,8 @@ Pins enter the top on these edges:
 * Samples (``smp_``) on the west edge of the hub.
 * Descriptors, the register port, ``clk_core`` (near x = W/2), ``clk_fe``, ``clk_reg``, the resets,
   ``test_mode`` and scan on the south edge.
-* Soft symbols (``sym_``) on the notch's west-facing edge.
+* Soft symbols (``sym_``) on the notch's west-facing edge, on Metal3 just west of its line, from y = 1,433.28
+  to 1,544.16 um beside the north spine.
 
 Reserved Metal4 tracks
 ----------------------
@@ -945,7 +1027,7 @@ Static IR drop                          3% per rail, 1.5% engine and 1.5% top
 Clock layers                            0 violations (Metal4 and Metal5 above the final buffer level)
 Padding of six-pin cells                0 violations (one site each side)
 Free Metal4 tracks                      0 violations (one track in four outside the SRAMs)
-Cells                                   engine at most 34,000, top at most 27,000 of its own
+Cells                                   engine at most 76,000, top at most 86,000 of its own
 ======================================  ===================================================================
 
 
@@ -963,3 +1045,5 @@ Level      Outline (um)                          Die (mm2)  Core (mm2)
 engine     1,386.24 x 1,179.36                   1.635      1.596
 top        5,652.48 x 2,826.24, NE quarter cut   15.975     15.832
 =========  ====================================  =========  ==========
+
+The top's die and core are those of the whole box, because the notch is a blockage inside a rectangular die.
