@@ -40,6 +40,8 @@
       "+test=stall",
       "+test=registers",
       "+test=alternate",
+      "+test=slices",
+      "+test=budget",
       "+test=reset_fe",
       "+test=reset_core",
       "+test=reset_reg",

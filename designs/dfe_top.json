@@ -34,6 +34,8 @@
       "+test=stall",
       "+test=registers",
       "+test=alternate",
+      "+test=slices",
+      "+test=budget",
       "+test=reset_fe",
       "+test=reset_core",
       "+test=reset_reg",

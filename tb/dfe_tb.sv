@@ -32,6 +32,13 @@ module dfe_tb;
   // one cycle for each other engine, so consecutive symbols of an engine may be P + 36 + 3 cycles apart.
   localparam int GAP_LIMIT = P + 36 + ENGINES - 1;
 
+  // longest slice, and the words that the sequencer keeps behind its read point in an open burst
+  localparam int S_MAX = dfe_pkg::S_MAX;
+  localparam int KEEP = 2 * D + 22;
+  // unread samples that one channel's region holds beside KEEP and the staging margin (design
+  // specification, Buffer budget)
+  localparam int UNREAD_BUDGET = 128 - KEEP - 8;
+
   // sym_ready hold that the load of the sustained workload must survive without a drop (interface
   // specification, Holding sym_ready low)
   localparam real STALL_SAFE_NS = 3000.0;
@@ -163,6 +170,8 @@ module dfe_tb;
     int bound_peak;
     int rotation_left;
     int rotation[$];
+    bit bunch_on;
+    bit slice_watch;
     // clk_reg edge at which reg_ack last rose
     real ack_rise_time;
 
@@ -194,6 +203,8 @@ module dfe_tb;
       bound_free = 1'b0;
       bound_peak = 0;
       rotation_left = 0;
+      bunch_on = 1'b0;
+      slice_watch = 1'b0;
       ack_rise_time = -1.0;
     endfunction
   endclass
@@ -304,6 +315,33 @@ module dfe_tb;
   int retired_in_time[1];
   real retire_max_ns[1];
 
+  // runs of consecutive symbols of one burst on an engine, seen at the port
+  class slice_record;
+    int engine;
+    int channel;
+    int burst_start;
+    int start;
+    int length;
+    real first_ns;
+    real last_ns;
+    real gap_cycles;
+
+    function new();
+      engine = 0;
+      channel = 0;
+      burst_start = 0;
+      start = 0;
+      length = 0;
+      first_ns = 0.0;
+      last_ns = 0.0;
+      gap_cycles = -1.0;
+    endfunction
+  endclass
+
+  slice_record open_slice[ENGINES];
+  slice_record slices[$];
+  burst_t open_slice_burst[ENGINES];
+
 
   // Bench procedures, kept in a class so that the simulator compiles each once
   class bench_procedures;
@@ -396,7 +434,8 @@ module dfe_tb;
 
       // queue the channels that are due
       for (int c = 0; c < CHANNELS; c++) begin
-        while (channel_on[c] && !channel_hold[c] && !(run.pattern_on && c < 2) && 10 * cycle >= next_due[c]) begin
+        while (channel_on[c] && !channel_hold[c] && !(run.pattern_on && c < 2)
+               && !(run.bunch_on && c < 4) && 10 * cycle >= next_due[c]) begin
           ready_list.push_back(c);
           next_due[c] += spacing[c];
         end
@@ -413,6 +452,25 @@ module dfe_tb;
       else if (run.pattern_on && (cycle % 20) == 10 && (cycle % 100) > 20) begin
         lane_channel[0] = 0;
         lane_channel[1] = 1;
+        pair_count = 2;
+      end
+      // Channels 0 to 3 send their ten samples of every hundred cycles in one bunch, so that buffers 0 and 1
+      // each take 20 samples in 14 cycles, at n + 6 from the bunch's first cycle on
+      else if (run.bunch_on && (cycle % 100) < 20) begin
+        int phase;
+        phase = int'(cycle % 100);
+        if (phase < 6) begin
+          lane_channel[0] = 0;
+          lane_channel[1] = 1;
+        end
+        else if (phase < 14) begin
+          lane_channel[0] = phase % 2;
+          lane_channel[1] = 2 + phase % 2;
+        end
+        else begin
+          lane_channel[0] = 2;
+          lane_channel[1] = 3;
+        end
         pair_count = 2;
       end
       else if (ready_list.size() >= 2) begin
@@ -696,6 +754,7 @@ module dfe_tb;
           fail($sformatf("channel %0d symbol %0d of %0d: last marker %0b", c, n, b.length, last));
       end
       b.delivered++;
+      track_slice(b);
       engine_statistics(b, n);
       if (last || (!b.loose && b.delivered >= b.length)) begin
         b.ended_last = last;
@@ -718,6 +777,53 @@ module dfe_tb;
         run.aborted_max++;
     endfunction
 
+
+    // Follow the runs of consecutive symbols of one burst on each engine, which are its slices while another
+    // channel of the engine is ready
+    function void track_slice(input burst_t b);
+      int e;
+      slice_record s;
+      e = b.engine;
+      if (open_slice[e] != null && open_slice_burst[e] == b) begin
+        open_slice[e].length++;
+        open_slice[e].last_ns = $realtime;
+        return;
+      end
+      s = new();
+      s.engine = e;
+      s.channel = b.channel;
+      s.burst_start = b.start;
+      s.start = b.delivered - 1;
+      s.length = 1;
+      s.first_ns = $realtime;
+      s.last_ns = $realtime;
+      if (open_slice[e] != null) begin
+        s.gap_cycles = ($realtime - open_slice[e].last_ns) / core_period;
+        if (run.slice_watch)
+          slices.push_back(open_slice[e]);
+      end
+      open_slice[e] = s;
+      open_slice_burst[e] = b;
+    endfunction
+
+    // Close the open runs into the record and stop recording
+    function void close_slices();
+      for (int e = 0; e < ENGINES; e++) begin
+        if (open_slice[e] != null && run.slice_watch)
+          slices.push_back(open_slice[e]);
+        open_slice[e] = null;
+        open_slice_burst[e] = null;
+      end
+      run.slice_watch = 1'b0;
+    endfunction
+
+    // Find the recorded runs of a burst on its engine, in order
+    function void slices_of(input int channel, input int start, output slice_record found[$]);
+      found.delete();
+      foreach (slices[i])
+        if (slices[i].channel == channel && slices[i].burst_start == start)
+          found.push_back(slices[i]);
+    endfunction
 
     // Record the port-side view of engine activity
     function void engine_statistics(input burst_t b, input int n);
@@ -1695,6 +1801,291 @@ module dfe_tb;
         offer(i, 2 + i, 20, 1'b1, 4, x);
       end
       jobs[0]--;
+    endtask
+
+    // Wait until a channel has sent the given number of samples from a burst's start
+    task wait_samples(input burst_t b, input int count);
+      while (serial[b.channel] - b.start < count)
+        #(10.0);
+    endtask
+
+    // Run the next burst on the engine's last channel alone, so that the round robin starts from the first
+    task last_channel_first(input int e, input int slot);
+      burst_t b;
+      offer(4 * e + 3, slot, N_MIN, 1'b1, 0, b);
+      while (!b.done)
+        #(100.0);
+    endtask
+
+    // The first slice of a burst of 49 symbols takes the whole burst when all its samples are present, while
+    // the engine's other channels are ready
+    task slices_tail();
+      burst_t tail;
+      burst_t other[4];
+      slice_record found[$];
+      slice_record after;
+      progress("burst of 49 symbols with the other channels of engine 0 ready");
+      last_channel_first(0, 3);
+      reg_write32(REG_CTRL, 32'h0000_000E);
+      wait_status(32'h1, 32'h1, 5000.0, "engine 0 idle");
+
+      // Channel 0 sends its 120 samples while engine 0 is disabled. Channels 1 to 3 start later, so that each
+      // is ready at the enable and none overflows while it waits for its turn.
+      next_start[0] = serial[0] + START_LEAD;
+      offer(0, 0, 49, 1'b1, 4, tail);
+      for (int c = 1; c < 4; c++) begin
+        next_start[c] = serial[c] + START_LEAD + 36 + 18 * c;
+        offer(c, c, 40, 1'b1, 4, other[c]);
+      end
+
+      // enable so that about 123 samples are present at the command, of the 128 in the region
+      wait_samples(tail, 122);
+      run.slice_watch = 1'b1;
+      reg_write32(REG_CTRL, 32'h0000_000F);
+      while (!tail.done || !other[1].done || !other[2].done || !other[3].done)
+        #(200.0);
+      close_slices();
+
+      // one slice of the whole burst, then the next channel within the gap
+      slices_of(0, tail.start, found);
+      foreach (found[i])
+        $display("channel 0 burst of 49: slice %0d of %0d symbols from symbol %0d", i, found[i].length, found[i].start);
+      check(found.size() == 1 && found[0].length == 49,
+            $sformatf("burst of 49 symbols ran as %0d slices, the first of %0d", found.size(),
+                      (found.size() > 0) ? found[0].length : 0));
+      after = null;
+      foreach (slices[i])
+        if (found.size() > 0 && slices[i].engine == 0 && slices[i].first_ns > found[found.size() - 1].last_ns
+            && (after == null || slices[i].first_ns < after.first_ns))
+          after = slices[i];
+      check(after != null, "no slice after the burst of 49 symbols");
+      if (after != null) begin
+        $display("gap after the slice of 49: %0.1f clk_core cycles to channel %0d", after.gap_cycles, after.channel);
+        check(after.gap_cycles <= GAP_LIMIT + 0.5,
+              $sformatf("%0.1f clk_core cycles after the slice of 49 symbols", after.gap_cycles));
+      end
+      slices.delete();
+    endtask
+
+    // Bursts of S_MIN symbols end on all four engines together, and each engine's next burst is seeded
+    task slices_aligned();
+      burst_t warm[ENGINES];
+      burst_t first[ENGINES];
+      burst_t second[ENGINES];
+      real ends[ENGINES];
+      real spread;
+      progress("bursts of S_MIN ending on all four engines together, seeded bursts next");
+
+      // a context for slot 9 of every engine from channel 4e, which is then the most recent slice
+      for (int e = 0; e < ENGINES; e++)
+        offer(4 * e, 9, N_MIN, 1'b1, 0, warm[e]);
+      for (int e = 0; e < ENGINES; e++)
+        while (!warm[e].done)
+          #(100.0);
+      reg_write32(REG_CTRL, 32'h0);
+      wait_status(32'hF, 32'hF, 5000.0, "engines idle");
+
+      // the same two bursts on every engine while all are disabled, with every sample and seed in place
+      for (int e = 0; e < ENGINES; e++) begin
+        next_start[4 * e + 1] = serial[4 * e + 1] + START_LEAD;
+        offer(4 * e + 1, 9, N_MIN, 1'b0, 0, first[e]);
+        next_start[4 * e + 2] = serial[4 * e + 2] + START_LEAD;
+        offer(4 * e + 2, 10, 12, 1'b1, 0, second[e]);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        wait_samples(first[e], 2 * N_MIN + 22);
+        wait_samples(second[e], 2 * 12 + 22);
+      end
+      #(2000.0);
+      run.slice_watch = 1'b1;
+      reg_write32(REG_CTRL, 32'h0000_000F);
+      for (int e = 0; e < ENGINES; e++)
+        while (!second[e].done)
+          #(100.0);
+      close_slices();
+
+      // every engine goes from the one slice of S_MIN to the seeded burst within the gap
+      for (int e = 0; e < ENGINES; e++) begin
+        slice_record runs_first[$];
+        slice_record runs_second[$];
+        slices_of(4 * e + 1, first[e].start, runs_first);
+        slices_of(4 * e + 2, second[e].start, runs_second);
+        if (runs_first.size() != 1 || runs_second.size() == 0) begin
+          fail($sformatf("engine %0d: %0d slices of the burst of S_MIN, %0d of the seeded burst", e,
+                         runs_first.size(), runs_second.size()));
+          continue;
+        end
+        ends[e] = runs_first[0].last_ns;
+        $display("engine %0d: slice of %0d symbols ends at %0.1f ns, seeded burst %0.1f clk_core cycles later", e,
+                 runs_first[0].length, ends[e], runs_second[0].gap_cycles);
+        check(runs_first[0].length == N_MIN, $sformatf("engine %0d: first slice of %0d symbols", e,
+                                                       runs_first[0].length));
+        check(runs_second[0].first_ns > runs_first[0].last_ns && runs_second[0].gap_cycles <= GAP_LIMIT + 0.5,
+              $sformatf("engine %0d: %0.1f clk_core cycles from the slice of S_MIN to the seeded burst", e,
+                        runs_second[0].gap_cycles));
+      end
+
+      // the case holds only if the four swaps meet
+      spread = 0.0;
+      for (int e = 1; e < ENGINES; e++)
+        for (int k = 0; k < e; k++)
+          if ((ends[e] - ends[k]) / core_period > spread || (ends[k] - ends[e]) / core_period > spread)
+            spread = (ends[e] > ends[k] ? ends[e] - ends[k] : ends[k] - ends[e]) / core_period;
+      $display("the four slices of S_MIN end within %0.1f clk_core cycles", spread);
+      check(spread <= 8.5, $sformatf("the four slices of S_MIN end %0.1f clk_core cycles apart", spread));
+      slices.delete();
+    endtask
+
+    // Test: slice lengths and gaps at the limits of the slice rules
+    task test_slices();
+      bring_up();
+      foreach (channel_on[c])
+        channel_start(c);
+      #(1000.0);
+      slices_tail();
+      drain(500.0, 50000.0);
+      slices_aligned();
+      drain(500.0, 50000.0);
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("slices");
+      check_counters("slices");
+    endtask
+
+    // Read the positions of channels 0 to 3 in turn and keep each one's most unread samples. The count sent
+    // is taken at the request and at the acknowledge, and the true count at the read lies between them. Where
+    // no sample arrived in between, the count is exact.
+    task watch_unread(input real until_ns, output int peak_low[4], output int peak_high[4], output int peak_exact[4],
+                      output int exact_reads);
+      logic [31:0] data;
+      bit dropped;
+      dropped = 1'b0;
+      exact_reads = 0;
+      foreach (peak_low[c]) begin
+        peak_low[c] = 0;
+        peak_high[c] = 0;
+        peak_exact[c] = 0;
+      end
+      while ($realtime < until_ns) begin
+        for (int c = 0; c < 4; c++) begin
+          int sent_before;
+          int low;
+          int high;
+          sent_before = serial[c] - base[c];
+          reg_read32(REG_POSITION + 10'(c), data);
+          if (!data[16])
+            continue;
+          low = int'(16'(sent_before - int'(data[15:0])));
+          high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+          if (low > peak_low[c])
+            peak_low[c] = low;
+          if (low == high) begin
+            exact_reads++;
+            if (low > peak_exact[c])
+              peak_exact[c] = low;
+          end
+          if (high > peak_high[c]) begin
+            peak_high[c] = high;
+            if (high > UNREAD_BUDGET - 10)
+              progress($sformatf("channel %0d: %0d to %0d samples unread", c, low, high));
+          end
+        end
+
+        // report the first drop at once, since the bursts that it cuts end the run soon after
+        if (!dropped) begin
+          reg_read32(REG_STATUS, data);
+          if (data[10]) begin
+            dropped = 1'b1;
+            progress($sformatf("drop flag set, most unread so far %0d, %0d, %0d, %0d", peak_high[0], peak_high[1],
+                               peak_high[2], peak_high[3]));
+          end
+        end
+      end
+    endtask
+
+    // Test: the buffer budget in its worst case. Engine 0's four channels send at the full nominal rate in
+    // bunches at the arrival bound, sym_ready stays high, and the slices start at their longest.
+    task test_budget();
+      burst_t b[4];
+      int peak_low[4];
+      int peak_high[4];
+      int peak_exact[4];
+      int exact_reads;
+      real widest_gap;
+      real settled_ns;
+      int histogram[64];
+      int longest;
+      int shortest;
+      int total;
+      int count;
+      logic [31:0] data;
+      bring_up();
+      for (int c = 0; c < 4; c++)
+        channel_start(c);
+      #(1000.0);
+      last_channel_first(0, 7);
+
+      // the four bursts start together, and the slices grow to what the load brings
+      progress("four long bursts on engine 0 at the arrival bound");
+      run.bunch_on = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        next_start[c] = serial[c] + START_LEAD;
+        offer(c, c, 700, 1'b1, 0, b[c]);
+      end
+      run.slice_watch = 1'b1;
+      settled_ns = $realtime + 20000.0;
+      watch_unread($realtime + 120000.0, peak_low, peak_high, peak_exact, exact_reads);
+      for (int c = 0; c < 4; c++)
+        while (!b[c].done)
+          #(200.0);
+      close_slices();
+
+      // slice lengths while the bursts ran
+      foreach (histogram[k])
+        histogram[k] = 0;
+      longest = 0;
+      shortest = 1000;
+      widest_gap = 0.0;
+      total = 0;
+      count = 0;
+      foreach (slices[i]) begin
+        if (slices[i].engine != 0 || slices[i].start + slices[i].length >= 700)
+          continue;
+        histogram[(slices[i].length < 63) ? slices[i].length : 63]++;
+        if (slices[i].first_ns > settled_ns && slices[i].gap_cycles > widest_gap)
+          widest_gap = slices[i].gap_cycles;
+        if (slices[i].first_ns > settled_ns && slices[i].gap_cycles > GAP_LIMIT)
+          $display("  gap of %0.1f cycles before channel %0d symbol %0d at %0.2f us", slices[i].gap_cycles,
+                   slices[i].channel, slices[i].start, slices[i].first_ns / 1000.0);
+        if (slices[i].length > longest)
+          longest = slices[i].length;
+        if (slices[i].length < shortest)
+          shortest = slices[i].length;
+        total += slices[i].length;
+        count++;
+      end
+      $display("%0d slices before the bursts' ends, %0d to %0d symbols, mean %0.1f", count, shortest, longest,
+               real'(total) / ((count > 0) ? count : 1));
+      for (int k = 0; k < 64; k++)
+        if (histogram[k] > 0)
+          $display("  %0d slices of %0d symbols", histogram[k], k);
+      $display("longest time between two slices: %0.1f clk_core cycles from last to first symbol", widest_gap);
+      check(count > 40, $sformatf("only %0d slices seen", count));
+      check(widest_gap <= GAP_LIMIT + 0.5, $sformatf("%0.1f clk_core cycles between two slices", widest_gap));
+      $display("%0d position reads with no sample arriving during the read", exact_reads);
+      check(exact_reads > 100, $sformatf("only %0d exact position reads", exact_reads));
+      for (int c = 0; c < 4; c++) begin
+        reg_read32(REG_DROP + 10'(c), data);
+        $display("channel %0d: most unread samples %0d (reads between %0d and %0d), budget %0d, %0d words of 128 in use; %0d samples dropped",
+                 c, peak_exact[c], peak_low[c], peak_high[c], UNREAD_BUDGET, peak_exact[c] + KEEP, data[15:0]);
+        check(data == 32'd0, $sformatf("channel %0d: DROP_COUNT %h at the arrival bound", c, data));
+        check(peak_exact[c] <= UNREAD_BUDGET, $sformatf("channel %0d: %0d samples unread, over the budget of %0d", c,
+                                                        peak_exact[c], UNREAD_BUDGET));
+      end
+      slices.delete();
+      drain(500.0, 50000.0);
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("budget");
+      check_counters("budget");
     endtask
 
     // Test: sym_ready held low to the limit, then past it
@@ -2711,6 +3102,14 @@ module dfe_tb;
       "reset_reg": begin
         run.watchdog_ns = 150000.0;
         proc.test_reset_reg();
+      end
+      "slices": begin
+        run.watchdog_ns = 150000.0;
+        proc.test_slices();
+      end
+      "budget": begin
+        run.watchdog_ns = 250000.0;
+        proc.test_budget();
       end
       "reset_all": begin
         run.watchdog_ns = 200000.0;
