@@ -145,7 +145,8 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
      - high
      - A slice does not end at S_MAX when fewer than S_MIN symbols of its burst would remain. It runs to the
        end of the burst, up to 51 symbols, and the buffer budget counts those symbols.
-     - workload (gap assertion, random lengths include 49 to 51 symbols). No run forces this case yet.
+     - slices (the burst of 49 symbols runs as one slice while the other channels are ready, gap after it
+       30 cycles), workload (gap assertion)
    * - 16
      - Bursts end on all four engines at once, each after a slice of S_MIN, and each engine's next burst is
        seeded. A seed is 11 reads of the single ingress SRAM and 21 beats on ``seed_data``, so the fourth
@@ -153,4 +154,5 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
      - high
      - Each engine has a seed buffer at the top, filled from the ingress SRAM after the descriptor is accepted.
        A seeded burst's first slice can be scheduled only when its seed is complete there.
-     - workload (gap assertion, random seeded bursts). No run forces seeds on all four engines at once yet.
+     - slices (slices of S_MIN end within 3 cycles on all four engines, each seeded burst follows 31 cycles
+       later), workload (gap assertion)

@@ -536,13 +536,15 @@ channel more samples in such a window than its average, and samples that find no
 (see the interface specification, section Samples). The sustained workload run measures the occupancy that is
 reached.
 
-The engine's gap at a change of slice was measured at 28 idle cycles at L = 4 (34 cycles from the last symbol
-of one slice to the first of the next, in the testbench's stall run), not the 12 assumed above, because the
-new window's samples follow the running slice's last samples through the engine's one sample FIFO. With that
-gap the worst interval is 334 + 3 x 310 = 1,264 cycles, which brings 94.5 words, so at the full nominal load
-with every slice at its longest a channel can exceed its 94 words by one, which then comes out of the 8 words
-held back for the staging FIFO and the pointer crossings. The testbench's sustained workload peaks at 76 words
-(interface specification, section Holding sym_ready low).
+The engine's gap at a change of slice is 28 idle cycles at L = 4 (34 cycles from the last symbol of one slice
+to the first of the next), not the 12 assumed above, because the new window's samples follow the running
+slice's last samples through the engine's one sample FIFO. The testbench's budget run puts engine 0's four
+channels at the full nominal rate, each sending its ten samples of every hundred ``clk_fe`` cycles in one bunch
+at the arrival bound, with ``sym_ready`` high. Its slices settle at up to 40 symbols, the longest gap between
+slices is 34 cycles, the most unread samples of a channel read from POSITION is 91 of the 94 words (reads
+that overlapped an arriving bunch lie between 90 and 97), and no sample is dropped. Slices of 47 or 51
+symbols do not arise at that load, so the worst interval above, 1,264 cycles with the measured gap and 94.5
+words, was not produced by the testbench.
 
 
 Ingress estimator
