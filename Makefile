@@ -400,3 +400,6 @@ clean-level:
 script:
 	$(call run_script,$(SCRIPT))
 .PHONY: script
+
+# Reports on a level's results
+include flow/report.mk
