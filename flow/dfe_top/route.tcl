@@ -37,12 +37,16 @@ proc add_diode {name iterm} {
 # The engine's abstract does not show the router the metal behind its pins, so a net across the
 # edge can break the antenna rule in the merged layout while the router's check passes. Each engine
 # input gets a diode beside its pin, and each gate that an engine output drives gets one beside it.
+# The clock input is left out. Its leaf buffer stands beside the pin and joins it by a via stack
+# and Metal4, the pin's own layer, so the buffer's drain reaches the engine's gate as soon as any
+# top metal does. A diode's pin takes no via stack on the track grid, and its jog below Metal4
+# would break the clock layer rule.
 set diodes 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "dfe_engine"} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[$iterm isInputSignal]} {
             add_diode antenna_engine_$diodes $iterm
             incr diodes
@@ -134,6 +138,12 @@ if {[llength $left]} {
 reroute_clock_trunks $trunks TopMetal1
 stack_clock_access $trunks $flow_out/drc_stack.rpt TopMetal1
 release_clock_cells $trunks
+
+# Bridge the antenna faults that the trunks' long Metal4 runs leave
+# The stacks' wires are written by script, which the earlier repair leaves alone. A bridge
+# keeps the trunk on Metal4 and Metal5, where a diode's pin would need a jog below Metal4.
+repair_antennas -jumper_only
+detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 
 # Check the layout
 detailed_route -check_only -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1

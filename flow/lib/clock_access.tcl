@@ -1,6 +1,8 @@
 # Clock trunk access
 
-# Clock nets above the last buffer level: those that drive a buffer, inverter or clock gate
+# Clock nets above the last buffer level: those that drive a buffer, inverter, clock gate or
+# hardened block, whose timing model makes it a sequential cell. The kit's memories
+# (RM_IHPSG13_*) end the tree as registers do.
 proc clock_trunk_nets {} {
     set trunks {}
     foreach net [[ord::get_db_block] getNets] {
@@ -9,7 +11,9 @@ proc clock_trunk_nets {} {
         }
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && (![$master isSequential] || [string match *lgcp* [$master getName]])} {
+            set partition [expr {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]}]
+            if {[$iterm isInputSignal] && ($partition || ![$master isSequential]
+                                            || [string match *lgcp* [$master getName]])} {
                 lappend trunks $net
                 break
             }
@@ -174,6 +178,9 @@ proc align_clock_cells {trunks padded only_stuck reach} {
     set rows [row_cells $padded]
     set moved 0
     dict for {name inst} [trunk_cells $trunks] {
+        if {[dict exists $::block_drivers $name]} {
+            continue
+        }
         lassign [$inst getLocation] x0 y0
         set best_step 0
         set best [stack_score $inst $names]
@@ -211,14 +218,80 @@ proc align_clock_cells {trunks padded only_stuck reach} {
     return $moved
 }
 
+# Put the one driver of each trunk net that ends on a hardened block's clock pin where its
+# own via stack stands on the pin's Metal4 track, so that the trunk runs straight along that
+# track into the pin. Elsewhere the router reaches the block's pin from below, on Metal2 and
+# Metal3. The drivers placed are fixed and noted, and the other alignment leaves them.
+set block_drivers {}
+proc align_block_drivers {trunks padded} {
+    set site [ord::microns_to_dbu 0.48]
+    set pitch [track_pitch]
+    set names [trunk_name_set $trunks]
+    set rows [row_cells $padded]
+    set moved 0
+    foreach net $trunks {
+        set track ""
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lassign [$iterm getAvgXY] found x y
+                if {$found} {
+                    set track [expr {round(double($x) / $pitch) * $pitch}]
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {$track eq "" || [llength $drivers] != 1 || [reserved_track $track]} {
+            continue
+        }
+        set driver [lindex $drivers 0]
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x0 y0
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        set found ""
+        for {set distance 0} {$distance <= 40 && $found eq ""} {incr distance} {
+            foreach step [lsort -unique [list $distance [expr {-$distance}]]] {
+                set x [expr {$x0 + $step * $site}]
+                if {![place_clear $inst $x $rows 0]} {
+                    continue
+                }
+                $inst setLocation $x $y0
+                if {$track in [free_stack_tracks [pin_boxes $driver]] && [stack_score $inst $names] > 0} {
+                    set found $x
+                    break
+                }
+            }
+        }
+        if {$found eq ""} {
+            $inst setLocation $x0 $y0
+            $inst setPlacementStatus $status
+            puts "clock access: no place for [$inst getName] on the track of its block pin"
+            continue
+        }
+        $inst setLocation $found $y0
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        dict lappend rows $y0 [list $inst [$box xMin] [$box xMax] 0 1]
+        dict set ::block_drivers [$inst getName] 1
+        incr moved
+    }
+    puts "clock access: $moved drivers of block clock pins put on their pins' tracks"
+    return $moved
+}
+
 # Align the clock cells and legalize the cells around them. The legalizer may still move
-# a fixed cell, so those left off their tracks are moved again, further each round. A
-# fixed cell that the legalizer could not clear is released to it at the end.
+# a fixed cell, so those left off their tracks are moved again, further each round. The
+# last rounds reach past fixed neighbours, such as a clock gate that sits between the
+# buffers it feeds and is fed by. A fixed cell that the legalizer could not clear is
+# released to it at the end.
 proc settle_clock_cells {trunks} {
     set padded [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6]
+    align_block_drivers $trunks $padded
     set only_stuck 0
     set reach 3
-    for {set round 1} {$round <= 4} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
         set moved [align_clock_cells $trunks $padded $only_stuck $reach]
         detailed_placement
         set stuck [unaligned_clock_cells $trunks]
@@ -227,7 +300,7 @@ proc settle_clock_cells {trunks} {
             break
         }
         set only_stuck 1
-        incr reach 4
+        set reach [expr {$round < 4 ? $reach + 4 : 2 * $reach + 1}]
     }
     set rows [row_cells $padded]
     set released 0
@@ -914,7 +987,7 @@ proc find_net {name} {
     return $net
 }
 
-# Stack the trunk pins whose Via1 jogs on Metal2 or Metal3 to its Via3. In the first three
+# Stack the trunk pins whose Via1 jogs on Metal2 or Metal3 to its Via3. In the first six
 # passes the other nets that a stack meets, trunks too, are routed again around it; the
 # router may move a trunk and jog anew, which the next pass stacks. In the later passes a
 # stack that a rule violation lies near is taken back, and its pin tries its next place.
@@ -923,7 +996,7 @@ proc stack_clock_access {trunks report top_layer} {
     set trunk_names [trunk_name_set $trunks]
     set margin [ord::microns_to_dbu 1.0]
     set ::stack_excluded {}
-    for {set pass 1} {$pass <= 6} {incr pass} {
+    for {set pass 1} {$pass <= 9} {incr pass} {
         set changes [put_stacks $trunks]
         set planned 0
         dict for {name change} $changes {
@@ -946,7 +1019,7 @@ proc stack_clock_access {trunks report top_layer} {
                 }
             }
         }
-        if {$pass <= 3 && [dict size $others]} {
+        if {$pass <= 6 && [dict size $others]} {
             foreach name [dict keys $others] {
                 set net [find_net $name]
                 if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
