@@ -32,12 +32,32 @@ foreach {mode sdc} $::env(FLOW_MODES) {
     unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-check_placement
 foreach {mode sdc} $::env(FLOW_MODES) {
     read_sdc -mode $mode $sdc
     set_propagated_clock [all_clocks]
 }
+
+# Repair setup on the extracted wires with a margin
+# The worst paths of the sequencer ran through drive-1 gates on 40 to 60 fF of routed wire, which
+# the estimates of the earlier stages had put lower, and passed sign-off by 2 ps.
+repair_timing -setup -setup_margin 0.15
+
+# Legalize only the new and resized cells
+# The clock cells keep their places on the via stack tracks, and the other cells their routed pins.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+        && [lindex [dict get $places_before $name] 2] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
 
 # Route again every net whose pins changed or whose cells moved or were resized
 set touched {}
