@@ -33,3 +33,6 @@ dfe_top_route_3,dfe_top,ea645a5,route,4,0.000,0.000,0.000,27 gcell edges,0,87614
 dfe_top_route_3,dfe_top,ea645a5,finish,4,0.000,0.000,0.000,,0,8761446,,sign-off slack +0.355 setup +0.048 hold; electrical passes; clock layer rule 2000 and free track rule 4288 violations open; GDS merged
 dfe_top_signoff_2,dfe_top,905cbce,signoff,4,0.002,,0.052,,0,,43096,whole sign-off OPEN on size only; DRC LVS pass; clock skew 0.476 ns flat; clock layer rule 14
 dfe_engine_signoff_3,dfe_engine,d465f71,signoff,4,0.000,,0.073,,0,693431,38117,whole sign-off PASS; clock layer rule 0
+dfe_top_clock_access_1,dfe_top,19fab5d,finish,4,0.000,0.000,0.000,,0,,,clock layer rule 14 to 8 (engine clock nets left); ECO setup repair took flow slack +0.010 to +0.188
+dfe_top_checks_1,dfe_top,5e17d21,signoff-only,4,0.395,,0.059,,0,,43096,signoff --only 15 groups pass; clock layer rule 0; own checks pass but routed floorplan target (sym pins 0.3 um off the notch line); DRC not rerun
+dfe_engine_release_1,dfe_engine,5e17d21,release,4,0.000,,0.073,,0,693431,38117,release run FAIL on mutants only (25 of 30 by the top-level testbench); layout byte-identical to dfe_engine_signoff_3
