@@ -122,7 +122,15 @@ was streamed again by make when its route stage reran, with the same layout but 
 file, so the engine report that the top's configuration names (``dfe_engine_signoff_3``) no longer covers
 that file. The engine's release run ``dfe_engine_release_1`` passed DRC and LVS on the new file.
 
-LVS_RERUN
+LVS ran again on the same layout, with a copy of the top's configuration (kept in the build folder, not
+committed) that names the engine's release report in place of ``dfe_engine_signoff_3``::
+
+    PASS  lvs          12 of 12 items passed, 1589 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+
+The stream step writes a time stamp into each GDS, so a rebuild that leaves the layout unchanged still
+breaks the link to an earlier sign-off report. A whole ``make signoff`` signs the engine off first and is
+not affected.
 
 The project's checks on the same outputs (``make flat-timing clock-insertion scan-shift four-state
 floorplan-targets-routed rules`` with the run's netlist and parasitics):

@@ -36,3 +36,5 @@ dfe_engine_signoff_3,dfe_engine,d465f71,signoff,4,0.000,,0.073,,0,693431,38117,w
 dfe_top_clock_access_1,dfe_top,19fab5d,finish,4,0.000,0.000,0.000,,0,,,clock layer rule 14 to 8 (engine clock nets left); ECO setup repair took flow slack +0.010 to +0.188
 dfe_top_checks_1,dfe_top,5e17d21,signoff-only,4,0.395,,0.059,,0,,43096,signoff --only 15 groups pass; clock layer rule 0; own checks pass but routed floorplan target (sym pins 0.3 um off the notch line); DRC not rerun
 dfe_engine_release_1,dfe_engine,5e17d21,release,4,0.000,,0.073,,0,693431,38117,release run FAIL on mutants only (25 of 30 by the top-level testbench); layout byte-identical to dfe_engine_signoff_3
+ci_3,,2194246,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 747 s
+dfe_top_lvs_1,dfe_top,5e17d21,signoff-only,4,,,,,,,,LVS 12 of 12 pass with the engine release report; merged GDS of the new layout

@@ -43,7 +43,7 @@ rerun, the figure is from the whole run `dfe_top_signoff_2` at 905cbce and says 
 | core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.445 ns slow, 0.229 ns fast | met |
 | neighbouring engines (project check) | <= 40 um | - | 34.56 um (engines 0 and 1, 2 and 3) | met |
 | DRC | 0 | pass (release run, without the kit's extra rules; whole run with them) | pass at 905cbce; not run on the 5e17d21 layout | top open |
-| LVS | clean | pass | every top pin compared clean; the engine macro item failed because its GDS was streamed again (rerun pending) | top open |
+| LVS | clean | pass | pass (5e17d21, checked against the engine release run's report of the rebuilt engine GDS) | met |
 | clock layers rule (project check) | 0 | 0 | 0 (14 at 905cbce) | met |
 | padding rule (project check) | 0 | 0 | 0 | met |
 | free Metal4 tracks rule (project check) | 0 | 0 | 0 | met |
