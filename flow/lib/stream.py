@@ -59,6 +59,10 @@ if outside:
 # Write the design's own tree, leaving the kit's unused cells out
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+
+# Write no time stamps, so that the same layout always gives the same bytes
+# and a sign-off report keeps covering a level's GDS when it is streamed again
+save.gds2_write_timestamps = False
 save.clear_cells()
 save.add_cell(design.cell_index())
 layout.write(gds_out, save)
