@@ -198,9 +198,9 @@ proc block_box {name x1 y1 x2 y2 layers} {
 
 # Block the notch for the FEC decoder
 # The tools see a rectangular die, so the notch is a hard blockage for cells and for every layer that the
-# top routes on. TopMetal2 belongs to the chip and stays open.
+# top routes on. TopMetal2 belongs to the chip and stays open. Metal3 is blocked with the symbol pins.
 block_box notch [expr {$die_width / 2}] $half $die_width $die_height \
-    {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    {Metal1 Metal2 Metal4 Metal5 TopMetal1}
 
 # Place a macro, fixed, with a halo that keeps cells off its edges
 proc place_fixed {inst x y orient} {
@@ -314,14 +314,34 @@ place_pin -pin_name clk_reg -layer Metal2 -location [list $reg_clock_x 0.5] -pin
 place_pin -pin_name rst_reg_n -layer Metal2 -location [list [expr {$reg_clock_x + 3.84}] 0.5] -pin_size $pin_size
 
 # Place the soft symbol pins on the notch's west-facing edge
-# The tools see no edge there, so each pin is placed on Metal3 0.3 um inside the notch's line, clear of
-# its blockage, spread over the lower part of the north spine, where symbol_merge sits at the inner corner.
+# The tools see no edge there, so each pin is placed on Metal3 with its east edge on the notch's line,
+# where the notch's blockage begins, spread over the lower part of the north spine, where symbol_merge
+# sits at the inner corner.
 set symbol_pins [concat sym_valid [lsort -dictionary [lmap port [get_ports sym_data*] {get_full_name $port}]] sym_ready]
 set pin_y [expr {$half + 20.16}]
+set pin_rows {}
 foreach name $symbol_pins {
-    place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_width / 2 - 0.8}] $pin_y] -pin_size {1.0 0.2}
+    place_pin -pin_name $name -layer Metal3 -location [list [expr {$die_width / 2 - 0.5}] $pin_y] -pin_size {1.0 0.2}
+    lappend pin_rows $pin_y
     set pin_y [expr {$pin_y + 3.36}]
 }
+
+# Block the notch on Metal3
+# The router takes a pin that touches a blockage for a short, so the blockage keeps one Metal3 spacing
+# from each pin's end and closes the notch's line between the pins. No Metal3 wire fits in that gap.
+set spacing 0.21
+set notch_x [expr {$die_width / 2}]
+set metal3 [[ord::get_db_tech] findLayer Metal3]
+odb::dbObstruction_create $block $metal3 [to_dbu [expr {$notch_x + $spacing}]] [to_dbu $half] \
+    [to_dbu $die_width] [to_dbu $die_height]
+set strip_y $half
+foreach row_y [concat $pin_rows [expr {$die_height + 0.1 + $spacing}]] {
+    odb::dbObstruction_create $block $metal3 [to_dbu $notch_x] [to_dbu $strip_y] \
+        [to_dbu [expr {$notch_x + $spacing}]] [to_dbu [expr {$row_y - 0.1 - $spacing}]]
+    set strip_y [expr {$row_y + 0.1 + $spacing}]
+}
+puts [format "floorplan: notch blocked on Metal3 %.2f um east of the line beside %d symbol pins" \
+    $spacing [llength $pin_rows]]
 
 # Place the interface pins by edge
 # Samples enter on the west edge, spread over the height of the buffer channels. The register port,
