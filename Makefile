@@ -4,6 +4,7 @@
 #   make signoff                  every level to GDS, the sign-off command and the project's checks
 #                                 (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 #   make signoff-level LEVEL=...  the same for one level
+#   make drc-extra LEVEL=dfe_top  the kit's extra DRC rules, which the top's whole run leaves out
 #   make <stage>-<level>          the same for one level, such as place-dfe_top
 #   make ci                       the checks of every landing (benches, mutants, engine
 #                                 through placement, equivalence, early sign-off, targets)
@@ -272,6 +273,15 @@ four-state:
 	scripts/checks/four_state.sh --report $(CHECKS)/four_state.rpt --work $(CHECKS)/four_state \
 	  $(SIGNOFF_OUT)/layout/final.v $(ENGINE_OUT)/layout/final.v
 
+# The kit's extra DRC rules on the level's GDS, from a copy of the configuration that
+# switches them on, where the configuration leaves them out of a whole run
+DRC_EXTRA_CONFIG = $(BUILD)/$(LEVEL)_drc_extra.toml
+drc-extra: finish
+	@mkdir -p $(BUILD)
+	@grep -q '^extra_rules = false' $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) does not leave the extra rules out"; exit 2; }
+	sed 's/^extra_rules = false/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) -j $(THREADS) --only drc --out $(BUILD)/signoff_drc_extra_$(SHORT)
+
 # Timing and electrical checks alone, between layout changes
 signoff-timing: finish
 	$(SIGNOFF) --only slack,electrical --out $(BUILD)/signoff_timing_$(SHORT)
@@ -337,7 +347,7 @@ $(addprefix rule-,$(RULES)): rule-%: $(B)/finish/finish.odb
 # takes its synthesized netlist, which reads the engine's views.
 .PHONY: ci ci-functions ci-layout ci-bench ci-mutants ci-coverage ci-coverage-engine ci-coverage-top ci-engine ci-early ci-floorplan ci-check-cases ci-level \
         ci-bench-engine ci-bench-top ci-mutants-engine ci-mutants-top ci-early-engine ci-early-top \
-        floorplan-targets rules signoff-run signoff-timing scan-shift bench-4state $(addprefix rule-,$(RULES)) \
+        floorplan-targets rules signoff-run signoff-timing drc-extra scan-shift bench-4state $(addprefix rule-,$(RULES)) \
         signoff-level floorplan-targets-routed flat-timing clock-insertion four-state
 
 ci:
@@ -387,7 +397,7 @@ bench-4state:
 
 # each stage for one level
 LEVELS := $(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk))
-STAGE_TARGETS := synth floorplan place cts route finish views signoff-level signoff-run signoff-timing early check equiv \
+STAGE_TARGETS := synth floorplan place cts route finish views signoff-level signoff-run signoff-timing drc-extra early check equiv \
                  ci-level trial image image-routed rules scan-shift floorplan-targets floorplan-targets-routed \
                  flat-timing clock-insertion four-state
 $(foreach s,$(STAGE_TARGETS),$(foreach l,$(LEVELS),$(eval $(s)-$(l): ; +$$(MAKE) LEVEL=$(l) $(s))))

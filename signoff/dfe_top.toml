@@ -8,6 +8,12 @@ synth = "build/dfe_top/synth/synth.v"
 def = "build/dfe_top/finish/finish.def"
 gds = "build/dfe_top/finish/finish.gds"
 
+# The kit's extra DRC rules take about two hours on the merged top, against about forty minutes for
+# the main rules. A whole run leaves them out, as a release does, and `make drc-extra LEVEL=dfe_top`
+# runs them on the same GDS from a copy of this file with them switched on.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
