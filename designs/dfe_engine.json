@@ -22,30 +22,22 @@
     "sync": false
   },
   "bench": {
-    "top": "dfe_tb",
+    "top": "dfe_engine_tb",
     "files": [
-      "rtl/common/sync_bit.sv",
-      "rtl/common/sram_2p_256x32.sv",
-      "rtl/top/*.sv",
       "model/dfe_model_pkg.sv",
-      "tb/*.sv"
+      "tb/engine/dfe_engine_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_engine0",
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bursts",
-      "+test=long",
-      "+test=stall",
-      "+test=registers",
-      "+test=alternate",
+      "+test=ports",
       "+test=slices",
-      "+test=budget",
-      "+test=reset_fe",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_all +verilator+rand+reset+2"
+      "+test=contexts",
+      "+test=seeds",
+      "+test=limits",
+      "+test=stalls",
+      "+test=resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,18 +14,22 @@ gds = "$build/dfe_engine/finish/finish.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# the burst buffers' SRAM, which the top's testbench around the engine instantiates
+# the burst buffers' SRAM, which the top-level testbench around the engine instantiates
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The engine at its own ports, for the cases that the top never offers an engine (a request
-# right after reset release, a one-symbol slice, a reset while a credit is out, test mode).
-# It counts for bench and mutants, not at a release.
+# The top-level testbench with the engine found as dut.u_engine0. It drives the engine only as the
+# top does and reaches no case that the engine's own testbench misses, but its load, its resets of the
+# other domains and its register traffic add to the engine's coverage and mutant figures outside a
+# release, where only the engine's own testbench (the design's bench) counts.
 [[extra_bench]]
-top = "dfe_engine_tb"
-files = ["model/dfe_model_pkg.sv", "tb/engine/dfe_engine_tb.sv"]
+top = "dfe_tb"
+files = ["rtl/common/sync_bit.sv", "rtl/common/sram_2p_256x32.sv", "rtl/top/*.sv", "model/dfe_model_pkg.sv",
+         "tb/dfe_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=ports"]
+plusargs = ["+test=workload", "+test=bursts", "+test=long", "+test=stall", "+test=registers", "+test=alternate",
+            "+test=slices", "+test=budget", "+test=reset_fe", "+test=reset_core", "+test=reset_reg",
+            "+test=reset_all +verilator+rand+reset+2"]
 
 [[mode]]
 name = "func"
