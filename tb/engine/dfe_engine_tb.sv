@@ -276,6 +276,7 @@ module dfe_engine_tb;
     int mem_longest;
     int gaps_checked;
     int gap_longest;
+    int spacings_checked;
     int slices_sent;
     int idle_checks;
 
@@ -312,6 +313,7 @@ module dfe_engine_tb;
       mem_longest = 0;
       gaps_checked = 0;
       gap_longest = 0;
+      spacings_checked = 0;
       slices_sent = 0;
       idle_checks = 0;
     endfunction
@@ -857,6 +859,12 @@ module dfe_engine_tb;
           check(gap <= GAP_LIMIT, $sformatf("%0d cycles from the last symbol of run %0d to the first of run %0d, limit %0d",
                                             gap, earlier.id, r.id, GAP_LIMIT));
         end
+      end
+      // Within a run that never waits, merged conts included, the engine gives one symbol every P cycles.
+      if (r.seen > 0 && r.quiet) begin
+        run.spacings_checked++;
+        check(run.cycle - r.last_port == P, $sformatf("run %0d: symbol %0d follows the one before after %0d cycles, not %0d",
+                                                       r.id, r.seen, run.cycle - r.last_port, P));
       end
       r.seen++;
       r.last_port = run.cycle;
@@ -1729,8 +1737,9 @@ module dfe_engine_tb;
 
     function void finish_run();
       run.finished = 1'b1;
-      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles)",
-               run.symbols, run.slices_sent, run.mem_accesses, run.mem_longest, run.gaps_checked, run.gap_longest);
+      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles), %0d symbol periods checked",
+               run.symbols, run.slices_sent, run.mem_accesses, run.mem_longest, run.gaps_checked, run.gap_longest,
+               run.spacings_checked);
       if (run.unchecked > 0)
         fail($sformatf("%0d symbols not checked", run.unchecked));
       if (run.errors == 0)
