@@ -18,10 +18,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The top-level testbench with the engine found as dut.u_engine0. It drives the engine only as the
-# top does and reaches no case that the engine's own testbench misses, but its load, its resets of the
-# other domains and its register traffic add to the engine's coverage and mutant figures outside a
-# release, where only the engine's own testbench (the design's bench) counts.
+# The top-level testbench as an extra bench. An extra bench takes no instance key, so the engine's RTL,
+# mutants included, stands in all four engine places of dfe_top. It drives the engines only as the top
+# does. Its load, its resets of the other domains and its register traffic add to the coverage and
+# mutant figures outside a release, where only the design's own bench counts.
 [[extra_bench]]
 top = "dfe_tb"
 files = ["rtl/common/sync_bit.sv", "rtl/common/sram_2p_256x32.sv", "rtl/top/*.sv", "model/dfe_model_pkg.sv",

@@ -1242,8 +1242,8 @@ module dfe_engine_tb;
       check(run.gaps_checked >= 20, $sformatf("only %0d gaps between runs checked", run.gaps_checked));
     endtask
 
-    // Test: every slice length as a first, a resumed slice and a cont, restarted conts, runs up to the
-    // longest, and bursts that end without a last symbol
+    // Test: every slice length as a first and a resumed slice, conts of most lengths, restarted conts,
+    // the longest runs, and bursts that end without a last symbol
     task test_slices();
       traffic_t t;
       burst_t b;
@@ -1267,7 +1267,7 @@ module dfe_engine_tb;
       end
       traffic(t, "first slices");
 
-      // every length as a resumed slice and as a cont: bursts cut into slices of a fixed size
+      // bursts cut into slices of one fixed size for every length
       progress("resumed slices and conts of 1 to 63 symbols");
       for (int size = 1; size <= LONGEST; size++) begin
         t = new();
@@ -1303,7 +1303,7 @@ module dfe_engine_tb;
       end
       traffic(t, "restarted conts");
 
-      // the longest runs: one burst of 63-symbol slices merged by conts up to the run counter's range
+      // the longest runs: 63-symbol slices merged by conts into runs of up to 189 symbols
       progress("runs of 63-symbol slices merged by conts");
       t = new();
       t.slice_low = LONGEST;
@@ -1589,7 +1589,7 @@ module dfe_engine_tb;
       for (int k = 0; k < 16; k++)
         check_slot(k, "gain and phase limits");
 
-      // seeded bursts start from gain 4.0 and phase 0 and climb to the limits from there
+      // seeded bursts at full scale from the seed's start state
       progress("seeded bursts at full scale");
       for (int i = 0; i < 4; i++) begin
         b = new_burst(i, i, pick(30, 60), 1'b1);
@@ -1725,7 +1725,7 @@ module dfe_engine_tb;
         @(negedge clk_core);
       check(run.dones == 0, "mem_done for a request cut by the reset");
 
-      // a reset while idle, then bursts on the kept slot's neighbours and the kept slot read whole
+      // a reset while idle, bursts after it, and the kept slot read whole
       progress("reset while idle");
       pulse_reset(1'b1);
       write_random_slots(0, 3);
