@@ -17,7 +17,7 @@ module dfe_engine_tb;
   localparam int S_MAX = dfe_pkg::S_MAX;
   // the tail rule lets a slice with its conts reach S_MAX + S_MIN - 1 symbols
   localparam int TAIL_MAX = S_MAX + S_MIN - 1;
-  // one run with its conts stays within what the engine's run counter holds
+  // conts merge into runs of at most three slices of the longest length
   localparam int RUN_MAX = 192;
   // Burst to burst: from the last slicer input of a slice to the first of the next, at most P + 36
   // cycles, where the next command was queued within four cycles of the running slice's start.
