@@ -184,8 +184,6 @@ module dfe_engine_tb;
     burst_t burst;
     run_t run;
     logic [31:0] command;
-    int start;
-    int count;
     bit first;
     bit cont;
     bit last;
@@ -199,8 +197,6 @@ module dfe_engine_tb;
       burst = null;
       run = null;
       command = '0;
-      start = 0;
-      count = 0;
       first = 1'b0;
       cont = 1'b0;
       last = 1'b0;
@@ -554,8 +550,6 @@ module dfe_engine_tb;
       slice_serial++;
       s.id = slice_serial;
       s.burst = b;
-      s.start = m;
-      s.count = count;
       s.first = (kind == KIND_FIRST);
       s.cont = (kind == KIND_CONT);
       s.last = b.ends && (m + count == b.length);
@@ -716,9 +710,7 @@ module dfe_engine_tb;
 
     // Plan and send every queued burst, one command ahead of the engine, then wait for the symbols
     task traffic(input traffic_t t, input string what);
-      longint start_cycle;
       int symbols;
-      start_cycle = run.cycle;
       symbols = expected.size();
       for (int c = 0; c < 16; c++) begin
         if (open_burst[c] != null)
@@ -1737,9 +1729,9 @@ module dfe_engine_tb;
 
     function void finish_run();
       run.finished = 1'b1;
-      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles), %0d symbol periods checked",
+      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles), %0d symbol periods and %0d idle cycles checked",
                run.symbols, run.slices_sent, run.mem_accesses, run.mem_longest, run.gaps_checked, run.gap_longest,
-               run.spacings_checked);
+               run.spacings_checked, run.idle_checks);
       if (run.unchecked > 0)
         fail($sformatf("%0d symbols not checked", run.unchecked));
       if (run.errors == 0)
