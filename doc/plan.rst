@@ -962,6 +962,12 @@ registers     The register map, and the SRAM window of every target: buffer word
               taps.
 alternate     One busy channel, and two channels alternating on one engine, under back-pressure, so that slices
               resume the running context.
+slices        A burst of 49 symbols, all its samples present, while engine 0's other channels are ready, which must
+              run as one slice with the gap after it within the bound. Then slices of S_MIN that end on all four
+              engines within a few cycles, each followed by a seeded burst.
+budget        Engine 0's four channels at the full nominal rate, each channel's samples sent in bunches at the
+              arrival bound, with ``sym_ready`` high. The unread samples of each channel, read from POSITION, must
+              stay within the 94 words of the buffer budget, with no drop, and the run reports the longest gap.
 reset_fe      ``rst_fe_n`` alone in mid-traffic, with samples offered at the first ``clk_fe`` edge after the release,
               which must be ignored, and at the third, which must count from 0. Then once at each of eight
               ``clk_fe`` cycles after a sample, each followed by a burst on every channel.
@@ -985,7 +991,15 @@ run. Bursts offered late in the window are shortened so that each ends within 10
 prints the rate of soft symbols in the window, which is lower, because guard samples and the 22 samples that
 end each burst give no symbol.
 
-``tests/run_bench.sh`` builds the testbench in Verilator and runs the runs of the design description, and
+The engine has a testbench of its own, ``dfe_engine_tb``, which drives one engine at its ports as the top does:
+slices cut by the sequencer's rules, samples, seeds and symbol credits against their credit counts, and the
+``mem_`` port, with every symbol compared with the model and context slots read back after their write-back.
+It also reaches the cases that the top never offers an engine, such as a request right after the reset's
+release, a slice of one symbol and test mode. It is the bench of the engine's sign-off configuration, because a
+release counts only a design's own bench, and the top's ports cannot reach every engine fault. Its eight runs
+are listed in the testbench notes (``tb/README.rst``).
+
+``tests/run_bench.sh`` builds the top-level testbench in Verilator and runs the runs of the design description, and
 ``tests/run_bench_4state.sh`` runs them in the four-state simulator, where ``reset_all`` starts ``dfe_top``
 from random two-state values.
 
