@@ -403,3 +403,4 @@ script:
 
 # Reports on a level's results
 include flow/report.mk
+include flow/handoff.mk
