@@ -2,7 +2,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] checks common.tcl]
 set options [check::start [info script] $argv {netlist* top block lib* sdc spef block-spef corner mode
-  derate spot report} sta]
+  derate spot detail* report} sta]
 
 # Leaf pins of a net on one side of an engine's boundary
 proc side_pins {net inside prefix direction} {
@@ -20,6 +20,61 @@ proc side_pins {net inside prefix direction} {
     }
   }
   return $pins
+}
+
+# Leaf load pins of a net, through the pins of hierarchical instances
+proc net_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical]} {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[get_property $pin direction] eq "input"} {
+      set inner [get_nets -quiet $name]
+      if {$inner ne "" && [get_full_name $inner] ne [get_full_name $net]} {
+        lappend loads {*}[net_loads $inner]
+      }
+    }
+  }
+  return $loads
+}
+
+# Whether a list of load pins reaches a latch directly or through buffers and inverters
+proc on_latch {pins facts {depth 8}} {
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set ref [get_property $cell ref_name]
+    if {![dict exists $facts $ref]} {
+      continue
+    }
+    set kind [dict get $facts $ref kind]
+    if {$kind eq "latch"} {
+      return 1
+    }
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {$kind ne "none" || $depth == 0 || [llength $outputs] != 1 || [llength $inputs] != 1} {
+      continue
+    }
+    if {[on_latch [net_loads [get_nets -of_objects $outputs]] $facts [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slack of the worst path through a pin, in ns; empty when none is timed
+proc searched {pin flat direction delay} {
+  set through [expr {$flat || $direction eq "output" ? "-through" : "-to"}]
+  set ends [find_timing_paths $through $pin -path_delay $delay -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [expr {1e9 * [[lindex $ends 0] slack]}]
 }
 
 # Worst slack over a list of pins, in ns as the property gives it; empty when no path is timed
@@ -100,9 +155,12 @@ proc main {options} {
   # Slack at each engine pin. Model: the pin of the library cell. Flat: the worst of
   # the leaf pins beyond the boundary (loads), inside the engine for an input and in
   # the top for an output, which every path through the pin reaches. A pin without
-  # loads or without a timed path reads "-".
-  check::say [join {instance pin direction loads setup_ns hold_ns} "\t"]
+  # loads or without a timed path reads "-". Column latch marks a pin whose loads
+  # reach a latch (flat view only).
+  check::say [join {instance pin direction loads latch setup_ns hold_ns} "\t"]
   set count 0
+  set searched_pins 0
+  set facts [check::liberty_facts [dict get $options lib]]
   set spot_pins {}
   foreach inst $instances {
     foreach port [lsort -dictionary [lmap p [get_pins $inst/*] {get_full_name $p}]] {
@@ -119,9 +177,27 @@ proc main {options} {
       } else {
         set loads [side_pins [get_nets -of_objects $pin] 0 $inst/ input]
       }
-      set setup [worst_of $loads slack_max]
-      set hold [worst_of $loads slack_min]
-      check::say [join [list $inst $name $direction [llength $loads] \
+      # A latch beyond the boundary (the scan chains' lockup latches) passes required
+      # times back through its transparent phase, so the timing graph reads half a
+      # period less before it than any path that is timed. Pins whose loads reach a
+      # latch, directly or through buffers and inverters, take the worst path through
+      # them instead.
+      set far {}
+      if {$flat} {
+        set far $loads
+      } elseif {$direction eq "output"} {
+        set far [side_pins [get_nets -of_objects $pin] 0 $inst/ input]
+      }
+      set latch [on_latch $far $facts]
+      if {$latch} {
+        set setup [searched $pin $flat $direction max]
+        set hold [searched $pin $flat $direction min]
+        incr searched_pins
+      } else {
+        set setup [worst_of $loads slack_max]
+        set hold [worst_of $loads slack_min]
+      }
+      check::say [join [list $inst $name $direction [llength $loads] $latch \
         [expr {$setup eq "" ? "-" : [format %.4f $setup]}] \
         [expr {$hold eq "" ? "-" : [format %.4f $hold]}]] "\t"]
       incr count
@@ -141,19 +217,28 @@ proc main {options} {
   foreach spot $spot_pins {
     lassign $spot port kind setup hold
     foreach {delay figure} [list max $setup min $hold] {
-      set through [expr {$flat || $kind eq "out" ? "-through" : "-to"}]
-      set ends [find_timing_paths $through [get_pins $port] -path_delay $delay -group_path_count 1]
-      if {[llength $ends] == 0} {
+      set path [searched [get_pins $port] $flat [expr {$kind eq "in" ? "input" : "output"}] $delay]
+      if {$path eq ""} {
         check::fail "no $delay path through $port, where the pin reads $figure ns"
       }
-      set searched [[lindex $ends 0] slack]
-      check::say [format "# search %s %s: path %.4f ns, pin %.4f ns" $port $delay [expr {1e9 * $searched}] $figure]
-      if {abs(1e9 * $searched - $figure) > 1e-4} {
+      check::say [format "# search %s %s: path %.4f ns, pin %.4f ns" $port $delay $path $figure]
+      if {abs($path - $figure) > 1e-4} {
         check::fail "the pin figure of $port differs from its worst $delay path"
       }
     }
   }
-  check::say "# pins: $count"
+  # Whole paths of the pins asked for, both clocks expanded
+  set paths [file rootname $report].paths.txt
+  file delete $paths
+  foreach port [dict get $options detail] {
+    set kind [expr {[get_property [get_pins $port] direction] eq "input" ? "in" : "out"}]
+    set through [expr {$flat || $kind eq "out" ? "-through" : "-to"}]
+    foreach delay {max min} {
+      report_checks $through [get_pins $port] -path_delay $delay -format full_clock_expanded \
+        -fields {slew capacitance input_pin} -digits 4 >> $paths
+    }
+  }
+  check::say "# pins: $count, $searched_pins of them beside a latch and taken from a path search"
   close $check::report
   set check::report ""
 }

@@ -15,11 +15,11 @@ proc read_table {path} {
       continue
     }
     set fields [split $line "\t"]
-    if {[llength $fields] != 6} {
+    if {[llength $fields] != 7} {
       check::fail "$path: cannot read '$line'"
     }
-    lassign $fields inst pin direction loads setup hold
-    dict set rows $inst/$pin [list $direction $setup $hold $loads]
+    lassign $fields inst pin direction loads latch setup hold
+    dict set rows $inst/$pin [list $direction $setup $hold $loads $latch]
   }
   if {$scene eq "" || [dict size $rows] == 0} {
     check::fail "$path holds no boundary table"
@@ -32,6 +32,7 @@ proc main {argv} {
   set tolerance [expr {[dict exists $options tolerance] ? [dict get $options tolerance] : 0.001}]
   check::open_report [check::need $options report] "engine timing model against flat timing at the engine boundary"
   check::say "a pin whose model slack exceeds its flat slack by more than $tolerance ns is optimistic"
+  check::say "setup of a pin whose loads reach a latch is listed but not compared"
 
   # Pair the tables by mode and corner
   set tables {}
@@ -48,6 +49,8 @@ proc main {argv} {
 
   set count 0
   set largest {0 - - - -}
+  set optimistic {0 - - - -}
+  set spans {}
   check::say [format "%-12s %-9s %-10s %-6s %9s %9s %9s  %s" scene instance side check model flat "model-flat" "worst pin (flat)"]
   foreach key [lsort [dict keys $tables]] {
     foreach view {model flat} {
@@ -64,9 +67,11 @@ proc main {argv} {
     # Worst slack of each side of each engine, and the difference of every pin
     set groups {}
     set model_only {}
+    set buses {}
+    set latch_setup {}
     dict for {name row} $model {
       lassign $row direction model_setup model_hold
-      lassign [dict get $flat $name] flat_direction flat_setup flat_hold flat_loads
+      lassign [dict get $flat $name] flat_direction flat_setup flat_hold flat_loads flat_latch
       if {$direction ne $flat_direction} {
         check::fail "$key: $name is $direction in the model and $flat_direction flat"
       }
@@ -93,7 +98,21 @@ proc main {argv} {
         if {$model_slack eq "-"} {
           continue
         }
+
+        # Setup before a latch is not compared: flat timing gives the margin to the
+        # latch's opening edge, before any borrowing, and the model the margin to the
+        # closing edge, so the two differ by about half a period
+        if {$flat_latch && $check eq "setup"} {
+          dict lappend latch_setup $key [expr {$model_slack - $flat_slack}]
+          continue
+        }
         set difference [expr {$model_slack - $flat_slack}]
+        set bus [list [regsub {\[\d+\]$} [lindex [split $name /] 1] {}] $check]
+        if {![dict exists $buses $bus]} {
+          dict set buses $bus [list $difference $difference]
+        }
+        lassign [dict get $buses $bus] low high
+        dict set buses $bus [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
         set group [list $inst $side $check]
         if {![dict exists $groups $group]} {
           dict set groups $group [list $model_slack $flat_slack $name]
@@ -107,6 +126,9 @@ proc main {argv} {
           set worst_pin $name
         }
         dict set groups $group [list $model_worst $flat_worst $worst_pin]
+        if {$difference > [lindex $optimistic 0]} {
+          set optimistic [list $difference $key $name $check "$model_slack against $flat_slack"]
+        }
         if {abs($difference) > abs([lindex $largest 0])} {
           set largest [list $difference $key $name $check "$model_slack against $flat_slack"]
         }
@@ -115,6 +137,11 @@ proc main {argv} {
           check::note [format "optimistic: %s %s %s model %.4f flat %.4f (%+.4f ns)" $key $name $check $model_slack $flat_slack $difference]
         }
       }
+    }
+    dict set spans $key $buses
+    dict for {scene differences} $latch_setup {
+      check::say [format "note: %s: setup of %d pins before a latch not compared (model less flat %+.4f to %+.4f ns)" \
+        $scene [llength $differences] [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
     }
     dict for {what number} $model_only {
       check::say "note: $what: $number pins timed in the model only (flat, case analysis holds their paths off)"
@@ -127,7 +154,16 @@ proc main {argv} {
     }
   }
   lassign $largest difference key name check figures
+  check::say "model less flat slack by port, over the four engines, in ns:"
+  foreach key [lsort [dict keys $spans]] {
+    foreach bus [lsort [dict keys [dict get $spans $key]]] {
+      lassign [dict get $spans $key $bus] low high
+      check::say [format "  %-12s %-12s %-6s %+8.4f to %+8.4f" $key [lindex $bus 0] [lindex $bus 1] $low $high]
+    }
+  }
   check::say [format "largest difference of one pin: %+.4f ns, %s %s %s (model %s ns)" $difference $key $name $check $figures]
+  lassign $optimistic difference key name check figures
+  check::say [format "largest optimism of one pin: %+.4f ns, %s %s %s (model %s ns)" $difference $key $name $check $figures]
   check::finish "optimistic pin and check" $count
 }
 

@@ -51,7 +51,7 @@ run_case top_sym_side 1 "violation: sym_valid not on the notch's west-facing edg
 run_case top_outline 1 "violation: outline takes in" top_lef --lef $cases/top_bad_outline.lef
 
 # timing model against flat timing
-run_case model_good 0 "optimistic pin and check violations: 0" compare_boundary --model $cases/model.tsv --flat $cases/flat.tsv
+run_case model_good 0 "setup of 1 pins before a latch not compared" compare_boundary --model $cases/model.tsv --flat $cases/flat.tsv
 run_case model_optimistic 1 "optimistic: func/slow u_blk0/a setup model 2.5500 flat 2.5000 (+0.0500 ns)" compare_boundary \
     --model $cases/model_optimistic.tsv --flat $cases/flat.tsv
 run_case model_missing 1 "FAIL func/slow u_blk0/a hold: timed flat (0.4000 ns) but not in the model" compare_boundary \
