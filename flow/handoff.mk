@@ -34,6 +34,12 @@ handoff-lef:
 	  --report $(HANDOFF_CHECKS)/engine_lef.rpt > $(HANDOFF_CHECKS)/engine_lef.log 2>&1 \
 	  || { tail -12 $(HANDOFF_CHECKS)/engine_lef.log; exit 1; }
 	@tail -2 $(HANDOFF_CHECKS)/engine_lef.rpt
+	@echo "== handoff: top abstract against its layout, the engines' SRAMs exempt"
+	tclsh scripts/handoff/engine_lef.tcl --lef $(HANDOFF)/dfe_top/dfe_top.lef \
+	  --def $(BUILD)/dfe_top/finish/finish.def --block-def $(BUILD)/dfe_engine/finish/finish.def \
+	  --report $(HANDOFF_CHECKS)/top_layout.rpt > $(HANDOFF_CHECKS)/top_layout.log 2>&1 \
+	  || { tail -12 $(HANDOFF_CHECKS)/top_layout.log; exit 1; }
+	@tail -2 $(HANDOFF_CHECKS)/top_layout.rpt
 	@echo "== handoff: top abstract"
 	tclsh scripts/handoff/top_lef.tcl --lef $(HANDOFF)/dfe_top/dfe_top.lef \
 	  --report $(HANDOFF_CHECKS)/top_lef.rpt > $(HANDOFF_CHECKS)/top_lef.log 2>&1 \

@@ -1,4 +1,4 @@
-# Engine abstract against its routed layout
+# Block abstract against its routed layout
 
 set here [file dirname [file normalize [info script]]]
 source [file join [file dirname $here] checks common.tcl]
@@ -90,10 +90,10 @@ proc sram_sizes {} {
 }
 
 proc main {argv} {
-  set options [check::parse_options $argv {lef def top-def macro report}]
+  set options [check::parse_options $argv {lef def top-def block-def* macro report}]
   set lef [check::need $options lef]
   set def [check::need $options def]
-  check::open_report [check::need $options report] "engine abstract against the routed layout"
+  check::open_report [check::need $options report] "abstract against the routed layout"
   check::readable $lef
   set macro [view::read_macro $lef [expr {[dict exists $options macro] ? [dict get $options macro] : ""}]]
   set name [dict get $macro name]
@@ -136,7 +136,7 @@ proc main {argv} {
     }
     if {$pin ni {VDD VSS}} {
       foreach box $ours {
-        dict incr sides "[view::side $box $width $height] [lindex $box 0]"
+        dict incr sides "[view::side $box $width $height [dict get $macro outline]] [lindex $box 0]"
       }
     }
   }
@@ -163,6 +163,34 @@ proc main {argv} {
     lappend srams [list Metal4 $x $y [expr {$x + $w}] [expr {$y + $h}]]
     check::say [format "SRAM %s (%s) exempt from (%.3f, %.3f) to (%.3f, %.3f)" $inst $master $x $y [expr {$x + $w}] [expr {$y + $h}]]
   }
+  # SRAMs inside the hardened blocks that the layout places, from each block's own DEF
+  foreach path [dict get $options block-def] {
+    set block_text [check::slurp $path]
+    set block_dbu [def_units $block_text]
+    if {![regexp {\nDESIGN (\S+) ;} $block_text -> block_name] || ![regexp {DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) (-?\d+) \)} $block_text -> - block_height]} {
+      check::fail "no DESIGN or DIEAREA in $path"
+    }
+    set block_height [expr {$block_height / double($block_dbu)}]
+    foreach placement [def_placements $text [list $block_name]] {
+      lassign $placement inst - bx by orient
+      set bx [expr {$bx / double($dbu)}]
+      set by [expr {$by / double($dbu)}]
+      foreach sram [def_placements $block_text [dict keys $sizes]] {
+        lassign $sram sram_inst master x y
+        lassign [dict get $sizes $master] w h
+        set x [expr {$x / double($block_dbu)}]
+        set y [expr {$y / double($block_dbu)}]
+        switch -- $orient {
+          N { set y0 [expr {$by + $y}] }
+          FS { set y0 [expr {$by + $block_height - $y - $h}] }
+          default { check::fail "$inst in orientation $orient, which this check does not take" }
+        }
+        lappend srams [list Metal4 [expr {$bx + $x}] $y0 [expr {$bx + $x + $w}] [expr {$y0 + $h}]]
+        check::say [format "SRAM %s/%s exempt from (%.3f, %.3f) to (%.3f, %.3f)" $inst $sram_inst \
+          [expr {$bx + $x}] $y0 [expr {$bx + $x + $w}] [expr {$y0 + $h}]]
+      }
+    }
+  }
   check::say "rule: Metal4 tracks at x = 4k * $pitch um stay open; a shape blocks one closer than $wire / 2 um plus the kit's spacing"
   set shapes [lsearch -all -inline -index 0 [dict get $macro obs] Metal4]
   dict for {pin boxes} $abstract_pins {
@@ -174,7 +202,7 @@ proc main {argv} {
     set inside 0
     foreach sram $srams {
       lassign $sram - sx0 sy0 sx1 sy1
-      if {$x0 >= $sx0 && $x1 <= $sx1 && $y0 >= $sy0 && $y1 <= $sy1} {
+      if {$x0 >= $sx0 - 1e-6 && $x1 <= $sx1 + 1e-6 && $y0 >= $sy0 - 1e-6 && $y1 <= $sy1 + 1e-6} {
         set inside 1
       }
     }
@@ -230,7 +258,7 @@ proc main {argv} {
     }
     check::say "placements: [llength $placements], each origin on the [format %.2f $step] um grid in R0 (N) or MX (FS) keeps the engine's reserved tracks on the top's"
   }
-  check::finish "engine abstract" $count
+  check::finish "abstract" $count
 }
 
 check::run {main $argv}

@@ -77,8 +77,9 @@ proc view::read_macro {path {name ""}} {
   return $result
 }
 
-# Edge of a w x h box that a shape lies nearest to
-proc view::side {box w h} {
+# Edge that a shape lies nearest to: west, south, east or north of the w x h box,
+# or notch for an edge of the outline polygon that is not on the box
+proc view::side {box w h {outline {}}} {
   lassign $box layer x0 y0 x1 y1
   set gaps [list west $x0 south $y0 east [expr {$w - $x1}] north [expr {$h - $y1}]]
   set side west
@@ -87,6 +88,25 @@ proc view::side {box w h} {
     if {$gap < $least} {
       set least $gap
       set side $name
+    }
+  }
+  set count [expr {[llength $outline] / 2}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lrange $outline [expr {2 * $i}] [expr {2 * $i + 1}]] ax ay
+    lassign [lrange $outline [expr {2 * (($i + 1) % $count)}] [expr {2 * (($i + 1) % $count) + 1}]] bx by
+    if {($ax == $bx && ($ax == 0 || $ax == $w)) || ($ay == $by && ($ay == 0 || $ay == $h))} {
+      continue
+    }
+    if {$ax == $bx && min($y1, max($ay, $by)) >= max($y0, min($ay, $by))} {
+      set gap [expr {min(abs($x0 - $ax), abs($x1 - $ax))}]
+    } elseif {$ay == $by && min($x1, max($ax, $bx)) >= max($x0, min($ax, $bx))} {
+      set gap [expr {min(abs($y0 - $ay), abs($y1 - $ay))}]
+    } else {
+      continue
+    }
+    if {$gap < $least} {
+      set least $gap
+      set side notch
     }
   }
   return $side

@@ -33,7 +33,7 @@ run_case() {
 
 # engine abstract against its layout
 engine="--def $cases/block.def --top-def $cases/top.def"
-run_case engine_good 0 "engine abstract violations: 0" engine_lef --lef $cases/block.lef $engine
+run_case engine_good 0 "abstract violations: 0" engine_lef --lef $cases/block.lef $engine
 run_case engine_pin_layer 1 "violation: pin a differs" engine_lef --lef $cases/block_bad_pin_layer.lef $engine
 run_case engine_pin_missing 1 "violation: pin b only in the layout" engine_lef --lef $cases/block_bad_pin_missing.lef $engine
 run_case engine_track 1 "violation: reserved track x = 13.440 blocked" engine_lef --lef $cases/block_bad_track.lef $engine
@@ -41,6 +41,12 @@ run_case engine_mirror 1 "violation: u_blk1 at (48.000, 11.520) FN" engine_lef -
     --def $cases/block.def --top-def $cases/top_bad_mirror.def
 run_case engine_offgrid 1 "violation: u_blk0 at (8.160, 26.880) N" engine_lef --lef $cases/block.lef \
     --def $cases/block.def --top-def $cases/top_bad_offgrid.def
+
+# top abstract against its layout, with the SRAMs of the blocks it places
+run_case top_block_sram 0 "SRAM u_blk0/u_sram exempt from (7.680, 26.880)" engine_lef --lef $cases/top_sram_obs.lef \
+    --def $cases/top_pins.def --block-def $cases/block_sram.def
+run_case top_block_no_def 1 "violation: reserved track x = 13.440 blocked" engine_lef --lef $cases/top_sram_obs.lef \
+    --def $cases/top_pins.def
 
 # top abstract
 run_case top_good 0 "top abstract violations: 0" top_lef --lef $cases/top.lef
