@@ -2,123 +2,291 @@
 Segura-DFE integration notes
 =============================
 
-Segura-DFE is one hard block, ``dfe_top``, that contains four placements of the hardened ``dfe_engine``
-partition. You place it once on the chip, beside the FEC decoder, which sits in the block's notch. Its ports,
-registers and resets are specified in the interface specification, and its floorplan and clocking in the design
-specification.
+Segura-DFE is one hard block, ``dfe_top``, that you place once on the chip, with the FEC decoder in its
+north-east notch. The block contains four placements of the hardened equalizer engine ``dfe_engine``
+(``u_engine0`` to ``u_engine3``). Its ports, registers and resets are specified in the interface
+specification, and its floorplan and clocking in the design specification.
+
+The design is not signed off yet (see the README). Every figure below names the run record that it comes
+from, and the figures will change with the final layout.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from the checkout and the installed tools. Each level is built with
-``make views-LEVEL`` (``views-dfe_engine``, then ``views-dfe_top``), which runs synthesis, floorplan,
-placement, clock tree, routing and finishing as needed, and writes the views under ``build/LEVEL/views/``.
-The rule reports come from the three rule checks in ``scripts/checks`` run on each level's final layout.
+``make handoff`` builds every view of both levels through their own make targets (``finish``, ``views`` and
+``rules``), reusing every stage whose inputs are unchanged, and gathers them in ``build/handoff/``. The
+file ``manifest.tsv`` there lists for each file its level, corner or mode, its sha256, the commit of the
+checkout and the run that made it (the make stage, the hash of that stage's input stamp, and the time). A
+missing view fails the target, and so does a rule report that counts a violation. ``make handoff-check``
+then runs the view checks of ``scripts/handoff`` on the gathered files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 40 12 30 12
 
-   * - View
+   * - File
      - Level
-     - Use
-   * - LEF abstract
-     - ``dfe_engine``, ``dfe_top``
-     - placement of the engines in the top, and of the block on the chip
-   * - Liberty timing model
-     - ``dfe_engine``
-     - the engine's timing at the slow and fast corners, for the top's timing
-   * - GDS
-     - ``dfe_top``
-     - the block's layout, with the engine layouts merged in
-   * - Netlist (Verilog)
-     - ``dfe_engine``, ``dfe_top``
-     - chip netlist, equivalence and gate-level simulation
-   * - SPEF
-     - ``dfe_engine``, ``dfe_top``
-     - parasitics of the routed levels
-   * - SDC
-     - ``dfe_engine``, ``dfe_top``
-     - clocks, port budgets and exceptions, one file for each mode
-   * - Rule reports
-     - ``dfe_engine``, ``dfe_top``
-     - violation counts of the three manufacturability rules
+     - Corner or mode
+     - Estimate
+   * - ``dfe_top.gds``
+     - top
+     - -
+     - no
+   * - ``dfe_top.lef``
+     - top
+     - -
+     - no
+   * - ``dfe_top.v``, ``dfe_top_supply.v``
+     - top
+     - -
+     - no
+   * - ``dfe_top_block.v``, ``dfe_top_block_supply.v``
+     - top and engines
+     - -
+     - no
+   * - ``dfe_top.spef``
+     - top
+     - slow, the flow's extraction
+     - yes
+   * - ``dfe_top_func.sdc``, ``dfe_top_shift.sdc``
+     - top
+     - func, shift
+     - no
+   * - ``dfe_top_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - top
+     - slow, typical, fast
+     - yes
+   * - ``dfe_engine.gds``
+     - engine
+     - -
+     - no
+   * - ``dfe_engine.lef``
+     - engine
+     - -
+     - no
+   * - ``dfe_engine.v``, ``dfe_engine_supply.v``
+     - engine
+     - -
+     - no
+   * - ``dfe_engine.spef``
+     - engine
+     - slow, the flow's extraction
+     - yes
+   * - ``dfe_engine_func.sdc``, ``dfe_engine_shift.sdc``
+     - engine
+     - func, shift
+     - no
+   * - ``dfe_engine_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - engine
+     - slow, typical, fast
+     - yes
+   * - ``rules/clock_layers.rpt``, ``cell_padding.rpt``, ``free_tracks.rpt``
+     - each level
+     - -
+     - no
 
-Port timing counts from the mean clock arrival at the block's port registers, so your chip timing must take
-the block's clock insertion delay (at most 5.1 ns for ``clk_core``) into account.
+The top's GDS has the four engine layouts merged in. ``dfe_top_block.v`` is the top's netlist followed by
+the engine's, so that it links without a black box. The ``_supply`` netlists carry the ``VDD`` and ``VSS``
+connections. The SDC files are written behind the built clock trees, so their port delays refer to the
+mean clock arrival at the port registers, and they leave out the driving cells, which name the kit's slow
+library.
+
+The views marked as estimates rest on an abstract or on the flow's own extraction:
+
+* The engine's Liberty views are its timing model. Against flat timing of the top with both netlists and
+  the sign-off parasitics, the model reads up to 0.12 ns more setup slack at the engine outputs and up to
+  0.11 ns more hold slack at its inputs at the slow corner (run ``handoff_views_1``).
+  The model was written from the flow's extraction, whose parasitics are lighter than sign-off's. Time
+  paths into and out of the engines on the flat netlists with the SPEF of each level if you need them
+  exactly.
+* The top's Liberty views contain the engines as their models.
+* The SPEF files come from the flow's extraction. Sign-off extracts each level again with its own
+  settings, which give larger capacitance.
+
+No view rests on a typical-only SRAM model: the kit gives both SRAMs slow, typical and fast views. Note
+that its fast SRAM views are characterized at -55 C, against -40 C for the standard cells.
 
 
-Outline and notch
-=================
+Outline and placement
+=====================
 
-The block is a 2:1 box, W = 2H, with its north-east quarter [W/2, W] x [H/2, H] notched out for the FEC
-decoder. Its outline, frozen at RTL freeze, is 5,652.48 by 2,826.24 um, with the notch from (2,826.24,
-1,413.12) (see the design specification, section Floorplan).
+The block is 5,652.48 by 2,826.24 um, a 2:1 box whose north-east quarter, from (2,826.24, 1,413.12) to the
+box's corner, is notched out for the FEC decoder. The LEF abstract gives that outline as a polygon on the
+``OVERLAP`` layer (corners (0, 0), (5,652.48, 0), (5,652.48, 1,413.12), (2,826.24, 1,413.12), (2,826.24,
+2,826.24) and (0, 2,826.24)), and it has no pin and no obstruction in the notch, so your placer can put the
+FEC decoder there. ``SIZE`` gives the whole box.
 
-Pins lie on these edges:
+Place the block in orientation R0 or MX, with its origin on a multiple of 1.92 um of your Metal4 track
+grid (pitch 0.48 um, offset 0). Both orientations keep x, so the block's reserved Metal4 tracks then lie on
+your own (see Routing over the block). Inside the block the engines are placed R0 (engines 0 and 1, north)
+and MX (engines 2 and 3, south-east), each with its origin on the same 1.92 um grid.
 
-* Samples (``smp_``) on the west edge.
-* Descriptors, the register port, the three clocks, the resets, ``test_mode`` and scan on the south edge, with
-  ``clk_core`` near x = W/2.
-* Soft symbols (``sym_``) on the notch's west-facing edge, x = W/2 from y = H/2 to H, where they face the FEC
-  decoder.
 
-The soft-symbol budget of 2.6 ns each way assumes the FEC decoder's registers sit close to that edge.
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 12 23
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``smp_valid``, ``smp_data[47:0]``
+     - west
+     - Metal3
+     - y 350.18 to 715.78
+   * - ``clk_fe``, ``rst_fe_n``
+     - south
+     - Metal2
+     - x 41.18 to 44.26
+   * - ``clk_reg``, ``rst_reg_n``
+     - south
+     - Metal2
+     - x 1,584.38 to 1,588.42
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_ack``
+     - south
+     - Metal2
+     - x 1,605.02 to 1,831.78
+   * - ``test_mode``, ``scan_in[7:0]``, ``scan_en``
+     - south
+     - Metal2
+     - x 2,025.50 to 2,102.50
+   * - ``dsc_valid``, ``dsc_data[63:0]``, ``dsc_ready``
+     - south
+     - Metal2
+     - x 2,125.34 to 2,359.78
+   * - ``rst_core_n``, ``clk_core``
+     - south
+     - Metal2
+     - x 2,812.22 to 2,816.26
+   * - ``scan_out[7:0]``
+     - south
+     - Metal2
+     - x 2,858.78 to 2,872.42
+   * - ``sym_valid``, ``sym_data[31:0]``, ``sym_ready``
+     - the notch's west-facing edge (x = 2,826.24)
+     - Metal3
+     - y 1,433.18 to 1,544.26
+   * - ``VDD``, ``VSS``
+     - the TopMetal1 straps (see Power)
+     - TopMetal1
+     - whole block
+
+The soft-symbol pins end 0.3 um west of the notch's line, and you reach them from the notch on Metal3.
+Along every edge that holds pins, the abstract leaves a band of 10 um open on Metal1 to Metal3, in which
+only the block's real shapes stand. The budgets of every interface are given in the interface
+specification, section Ports.
+
+
+Clocks
+======
+
+The block builds its own trees for ``clk_core``, ``clk_fe`` and ``clk_reg``, so you drive each clock port
+with a single net. The three clocks are asynchronous in mode ``func``. In mode ``shift`` you must drive all
+three from one tester clock at 25 MHz, because the block times them together there.
+
+The port budgets count from the mean clock arrival at the block's port registers, which the clock reaches
+about one insertion delay (below) after the block's clock port. Balance your clock tree so that the registers that talk to the block see the
+clock when the block's port registers do. For ``clk_core`` through the hierarchy, the engines' registers
+included, the project's check reads:
+
+==========  =========  ==========  ===========================
+Corner      Insertion  Skew        Run record
+==========  =========  ==========  ===========================
+slow        2.953 ns   0.445 ns    ``dfe_top_closure_1``
+fast        1.249 ns   0.229 ns    ``dfe_top_closure_1``
+==========  =========  ==========  ===========================
+
+The limits are 5.1 ns of insertion and 0.7 ns of skew. The insertion of ``clk_fe`` and ``clk_reg`` was not
+measured by the project's check.
 
 
 Power
 =====
 
-The supply nets are ``VDD`` and ``VSS``. The block's top metal is TopMetal1, with straps of both nets across the
-whole block at the engines' pitch and offset. TopMetal2 belongs to the chip, and the block draws nothing on it,
-so you can route and strap TopMetal2 freely over the block.
+The supply nets are ``VDD`` and ``VSS``, and the supply pins are the block's TopMetal1 straps: 2.2 um wide,
+running north to south, alternating between the nets every 38.4 um (76.8 um between straps of one net).
+The straps are laid out in one column for each engine, continuing the engine's own straps, and cover the
+block but for the notch. TopMetal2 is yours, and the block draws nothing on it.
 
-The block's static IR limit is 3% per rail, split 1.5% to the engines (from their TopMetal1 pins) and 1.5% to
-the top. The top's share is measured from sources where your TopMetal2 straps cross the block's TopMetal1
-straps, taken at a 200 um pitch for each net. Your TopMetal2 straps must therefore cross the block at a pitch
-of 200 um or less for each net, with vias down to every TopMetal1 strap they cross, and the chip's own drop
-down to those vias is outside the block's 3%.
+Cross the block with your TopMetal2 straps at a pitch of at most 200 um for each net, and put vias down to
+every TopMetal1 strap of that net that they cross. The static IR drop limit of 3% per rail is shared out
+between the levels, since their drops add, and your own drop down to those vias is outside it:
+
+=========  ======  ========  ======================================================================
+Level      Share   Measured  Run record
+=========  ======  ========  ======================================================================
+engine     1.5%    0.105%    ``dfe_engine_signoff_3``, from the engine's TopMetal1 pins
+top        1.5%    0.26%     ``dfe_top_signoff_2`` at 905cbce, sources at a 200 um pitch for each net
+=========  ======  ========  ======================================================================
+
+The top's drop has not been measured again on the current layout.
 
 
-Reserved Metal4 tracks
+Routing over the block
 ======================
 
-One Metal4 track in four stays free for chip routing outside the SRAMs: the tracks with index 4k, at
-x = 1.92k um from the block's origin. The LEF abstract leaves them unobstructed. To keep them on your Metal4
-grid, place the block with its origin on a multiple of 1.92 um and in orientation R0 or MX, which keep x.
-The SRAMs (the eight buffers and the ingress SRAM in
-the hub, and the context SRAM in each engine) block all of Metal4 over their area.
+You can route over the block on two kinds of resource:
+
+* TopMetal2, everywhere.
+* Every Metal4 track with index 4k, at x = 1.92k um from the block's origin, outside the SRAMs. The
+  abstract leaves these tracks open (run ``handoff_views_1``).
+
+Route nothing else over the block. The abstract closes Metal1 to Metal3 but for the pin bands, and on
+Metal4 to TopMetal1 it obstructs only the block's own shapes, so the gaps between them there are not free
+for you. The SRAMs close every Metal4 track over their outlines:
+
+==================================================  ============================  ============================
+SRAMs                                               x (um)                        y (um)
+==================================================  ============================  ============================
+burst buffers 4 and 6                               119.04 to 1,564.91            139.86 to 276.83
+burst buffers 5 and 7                               119.04 to 1,564.91            438.48 to 575.45
+burst buffers 0 and 2                               119.04 to 1,564.91            616.14 to 753.11
+burst buffers 1 and 3                               119.04 to 1,564.91            914.76 to 1,051.73
+ingress taps                                        779.52 to 1,564.00            1,073.52 to 1,192.30
+context SRAM of engine 0                            307.20 to 1,091.68            2,665.56 to 2,784.34
+context SRAM of engine 1                            1,728.00 to 2,512.48          2,665.56 to 2,784.34
+context SRAM of engine 2                            3,137.28 to 3,921.76          42.38 to 161.16
+context SRAM of engine 3                            4,558.08 to 5,342.56          42.38 to 161.16
+==================================================  ============================  ============================
+
+Each pair of burst buffers stands in two columns, 119.04 to 821.87 um and 862.08 to 1,564.91 um, with a
+channel of 40.21 um between them whose tracks are open. The three rule reports of each level count 0
+violations on the layouts gathered by run ``handoff_views_1`` (clock layers, padding and free Metal4
+tracks).
 
 
-Clocks and resets
-=================
+Resets
+======
 
-=============  ==========  ============================  ======================================================
-Port           Frequency   Mode ``shift``                Notes
-=============  ==========  ============================  ======================================================
-``clk_core``   137 MHz     25 MHz from the tester clock  insertion at most 5.1 ns and skew at most 0.7 ns
-                                                         through the block
-``clk_fe``     102.4 MHz   25 MHz from the tester clock  front-end clock, the one ``smp_`` is timed against
-``clk_reg``    50 MHz      25 MHz from the tester clock  register port clock
-=============  ==========  ============================  ======================================================
-
-The three clocks are asynchronous to each other in mode ``func``. In mode ``shift`` all three clock ports must
-be driven from one tester clock, because the block times them together there. The block builds its own trees,
-so you drive each clock port with a single net.
-
-The resets ``rst_core_n``, ``rst_fe_n`` and ``rst_reg_n`` are active low and asynchronous. The block
-synchronizes their release inside, so they need no timing to a clock, only a path of at most 7.3 ns to their
-synchronizers, which the block's constraints hold. Assert each for at least 200 ns with every clock running.
-Each may be asserted alone, and the interface specification gives the effect of each. Hold ``test_mode`` at 0 in
-normal operation. In scan, ``test_mode`` = 1 bypasses the reset synchronizers and opens the clock gates.
+The resets ``rst_core_n``, ``rst_fe_n`` and ``rst_reg_n`` are active low and asserted asynchronously, and
+the block releases each through a synchronizer in its own domain. Hold each asserted for at least 200 ns
+with every clock running. They need no order: each may be asserted alone or together with the others, and
+the interface specification, section Resets, gives what each does and how soon after its release each port
+works again. Release a reset at least 1 ns away from an edge of its clock if you need the edge count to be
+exact. Hold ``test_mode`` at 0 in normal operation.
 
 
 Scan
 ====
 
-The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz with ``scan_en`` high and
-``test_mode`` high. Chain i runs through the top's own flops, then through chain i of engines 0 to 3 in turn.
-Lockup latches separate the clock domains and the levels inside the chain, so you can treat each chain as one
-shift register clocked by the tester clock. The budgets of the scan ports are 16 ns each way. The chain lengths
-are given by the stitched netlist of the top.
+The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz with ``scan_en`` and
+``test_mode`` high, the resets inactive and every clock port driven from the tester clock. Chain i runs
+through 1,790 to 1,793 of the top's own flops, then through chain i of engines 0 to 3 in turn (678 flops
+each). A lockup latch (``sg13g2_dllrq_1``) separates each change of clock domain and each entry into an
+engine, so you can shift every chain as one register on the tester clock. The project's scan shift check
+returned each chain's pattern after 4,502 to 4,505 shift cycles (run records ``dfe_top_closure_1`` and
+``dfe_engine_signoff_3``). The scan ports have budgets of 16 ns each way in mode ``shift``.
+
+
+What was not run
+================
+
+These hand-off views come from the top's layout built at 5e17d21 and the engine of
+``dfe_engine_signoff_3``. On that top layout, DRC of the merged GDS, power and IR drop and a whole sign-off
+have not been run. The abstract of the top has been read by OpenROAD's LEF reader, but no chip-level
+placement or routing has used it. The engine's timing model has not been corrected for the difference in
+extraction described above (run ``handoff_views_1``).
