@@ -225,7 +225,8 @@ if {$corner eq "slow_1p08V_125C"} {
     file copy -force $spef $flow_out/$flow_top.spef
     write_sdc $flow_out/$flow_top.sdc
 
-    # Constraints of the other modes, each read behind the built tree as the main one
+    # Constraints of the other modes, each read behind the built tree as the main one.
+    # Reading another mode drops the main mode's constraints, so this comes last.
     foreach {mode sdc} [lrange $::env(FLOW_MODES) 2 end] {
         read_sdc -mode $mode $sdc
         set_mode $mode
