@@ -2,7 +2,7 @@ Hand-off views and their checks
 ===============================
 
 ``make handoff`` built both levels to their views and rule reports and gathered 28 files in
-``build/handoff/`` with a manifest (last at 5e3a441), and ``make handoff-check`` ran the view checks on
+``build/handoff/`` with a manifest (last at c2ccf22), and ``make handoff-check`` ran the view checks on
 them. The layouts
 were those of the engine of ``dfe_engine_signoff_3`` (rebuilt byte for byte at 5e17d21) and of the top
 built at 5e17d21 (``dfe_top_closure_1``), in a build folder of their own. The timing checks read the
@@ -57,13 +57,16 @@ Engine view                         sha256 before and after
 ``dfe_engine.sdc``                  fa0de07874b897a2532b4da5165ea7edf4a2713a01647f1ad5df45039876cde6
 ==================================  ====================================================================
 
-The top's stages therefore stayed up to date. The views now also include a netlist with supply pins and the
+The top's stages therefore stayed up to date. At c2ccf22, where only a comment of ``views.tcl`` changed,
+the views of both levels ran again and all 28 gathered files came out byte-identical to those of 5e3a441.
+The views now also include a netlist with supply pins and the
 SDC of mode ``shift`` at each level (``dfe_engine_supply.v``, ``dfe_engine_shift.sdc`` and the top's).
 
 Gathering and rules
 -------------------
 
-``make handoff`` took 2 min 48 s with every stage reused, and 2 min 36 s when run again. Each rule ran afresh on the finished DEF of its
+``make handoff`` took 2 min 48 s with every stage reused, 2 min 36 s when run again, and 6 min 6 s with
+the views of both levels written again. Each rule ran afresh on the finished DEF of its
 level, and ``gather.sh`` copied the reports unchanged and took their counts into the manifest:
 
 ============  ============  ============  ============
@@ -75,8 +78,8 @@ top           0             0             0
 
 Two lines of ``manifest.tsv`` (file, level, view, corner or mode, sha256 shortened here, commit, run)::
 
-    dfe_engine/dfe_engine.lef  dfe_engine  lef  -  95b8961e...  5e3a4417b52c  views of dfe_engine (stamp 0874664e29be), 2026-12-24 16:34 UTC
-    dfe_top/rules/free_tracks.rpt  dfe_top  rule report  0 violations, PASS  ...  5e3a4417b52c  rule check on build/dfe_top/finish/finish.def, 2026-12-24 17:30 UTC
+    dfe_engine/dfe_engine.lef  dfe_engine  lef  -  95b8961e...  c2ccf229d749  views of dfe_engine (stamp 5a20638c319a), 2026-12-24 17:39 UTC
+    dfe_top/rules/free_tracks.rpt  dfe_top  rule report  0 violations, PASS  ...  c2ccf229d749  rule check on build/dfe_top/finish/finish.def, 2026-12-24 17:45 UTC
 
 The top's GDS was streamed again with the engine's GDS merged in (``stream: merged
 .../dfe_engine/finish/finish.gds``, 348 cells). The whole block's netlist, the top's with the engine's,
