@@ -138,9 +138,11 @@ if {$corner eq "slow_1p08V_125C"} {
     }
 
     # Find the keep-outs: boxes obstructed on every layer from Metal1 to TopMetal1
-    # lie outside the block (the top's notch). Their obstructions leave the
-    # abstract, which gets the outline without them.
-    set stack {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    # lie outside the block (the top's notch). Metal3 is left out of the test,
+    # because the top blocks it in pieces that keep clear of the pins on the
+    # notch's line. Every obstruction inside a keep-out leaves the abstract,
+    # which gets the outline without them.
+    set stack {Metal1 Metal2 Metal4 Metal5 TopMetal1}
     set layers_of {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -164,8 +166,12 @@ if {$corner eq "slow_1p08V_125C"} {
     }
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $keepouts} {
-            odb::dbObstruction_destroy $obstruction
+        foreach keepout $keepouts {
+            lassign $keepout kx0 ky0 kx1 ky1
+            if {[$box xMin] >= $kx0 && [$box yMin] >= $ky0 && [$box xMax] <= $kx1 && [$box yMax] <= $ky1} {
+                odb::dbObstruction_destroy $obstruction
+                break
+            }
         }
     }
 
