@@ -79,15 +79,30 @@ proc clock_root {net} {
     return $net
 }
 
-# Is this scan flop the first stage of a synchronizer: its data comes from a tie cell,
-# or from a register on another clock?
-proc synchronizer_first_stage {inst} {
-    set data [[$inst findITerm D] getNet]
-    set clock [clock_root [[$inst findITerm CLK] getNet]]
-    if {$data eq "NULL"} {
-        return 1
+# The net at the root of a data net, through buffers and inverters
+proc data_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set input [$driver findITerm A]
+        if {[$input getNet] eq "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
     }
-    foreach iterm [$data getITerms] {
+    return $net
+}
+
+# Does a net come from a tie cell, or from a register on another clock than the given one?
+proc crossing_data {net clock} {
+    foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
@@ -101,6 +116,61 @@ proc synchronizer_first_stage {inst} {
         }
     }
     return 0
+}
+
+# The loads of a flop's output, through buffers and inverters, scan inputs left out
+proc output_loads {inst} {
+    set loads {}
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend loads $load
+            }
+        }
+    }
+    return $loads
+}
+
+# Is this scan flop the first stage of a synchronizer: its data comes from a tie cell,
+# or from a register on another clock? Repair can put buffers between a synchronizer's
+# first stage and its source, so a flop whose data comes so through buffers and
+# inverters counts too where it feeds exactly one flop of its own clock.
+proc synchronizer_first_stage {inst} {
+    set data [[$inst findITerm D] getNet]
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$data eq "NULL"} {
+        return 1
+    }
+    if {[crossing_data $data $clock]} {
+        return 1
+    }
+    if {![crossing_data [data_root $data] $clock]} {
+        return 0
+    }
+    set loads [output_loads $inst]
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load [lindex $loads 0]
+    set load_clock [$load findITerm CLK]
+    return [expr {[is_scan_flop [$load getMaster]] && $load_clock ne "NULL" \
+        && [clock_root [$load_clock getNet]] eq $clock}]
 }
 
 # Remove a net that drives nothing, and the cells that only drive such nets
