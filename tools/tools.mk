@@ -99,3 +99,11 @@ define run_view
 	  -threads $(THREADS) -log $(B)/views/views_$(1).log flow/lib/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(B)/views/views_$(1).log; exit 1; }
 endef
+
+# Write the hand-off timing model of corner $(1) from the parasitics in SPEF $(2),
+# with libraries $(3), into stage folder handoff_models.
+define run_model
+	FLOW_STAGE=handoff_models FLOW_VIEW_CORNER=$(1) FLOW_MODEL_SPEF=$(2) FLOW_VIEW_LIBS='$(3)' $(LAYPNR) -exit \
+	  -no_init -no_splash -threads $(THREADS) -log $(B)/handoff_models/model_$(1).log flow/lib/handoff_model.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(B)/handoff_models/model_$(1).log; exit 1; }
+endef
