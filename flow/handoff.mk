@@ -2,6 +2,8 @@
 #
 #   make handoff           every view of both levels and their rule reports, gathered
 #                          in build/handoff/ with a manifest
+#   make handoff-models    the engine's hand-off timing models and SPEF, from the
+#                          parasitics of its whole sign-off run
 #   make handoff-check     the view checks on the gathered views, and the engine's
 #                          timing model against flat timing at its boundary
 #   make handoff-cases     the view checks on their bad cases in tests/cases/handoff/
@@ -9,7 +11,7 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(HANDOFF)/checks
 
-.PHONY: handoff handoff-check handoff-lef handoff-timing handoff-boundary handoff-cases
+.PHONY: handoff handoff-check handoff-lef handoff-timing handoff-boundary handoff-cases handoff-models
 
 # Each level is built to its views by its own targets, which reuse every stage whose
 # inputs are unchanged, and its rules run afresh. A rule with violations still hands
@@ -20,9 +22,41 @@ handoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level finish views || exit 1; \
 	  $(MAKE) --no-print-directory -k LEVEL=$$level rules || status=1; \
 	done; \
+	$(MAKE) --no-print-directory LEVEL=dfe_engine handoff-models || exit 1; \
 	scripts/handoff/gather.sh --build $(BUILD) --out $(HANDOFF) || exit 1; \
 	if [ $$status -ne 0 ]; then echo "== handoff: a rule report counts violations"; fi; \
 	exit $$status
+
+# The engine's timing models for the integrator are written again on the parasitics
+# of its whole sign-off run, one session for each corner. The flow's own views,
+# which the top's stages read and hash, stay as the views stage wrote them.
+MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+MODEL_SPEFS = $(foreach c,$(MODEL_CORNERS),$(SIGNOFF_OUT)/parasitics/$(c).spef)
+MODEL_REPORT = $(SIGNOFF_OUT)/report.json
+
+handoff-models:
+	+$(MAKE) --no-print-directory LEVEL=dfe_engine $(BUILD)/dfe_engine/handoff_models/dfe_engine.spef
+
+# Take the parasitics only from a whole run (nothing left out) on this finished layout
+$(B)/handoff_models.stamp: $(B)/finish/finish.odb FORCE
+	@for spef in $(MODEL_SPEFS) $(MODEL_REPORT); do \
+	  test -s $$spef || { echo "handoff: $$spef missing; run the whole sign-off of $(LEVEL) first (make signoff-run LEVEL=$(LEVEL))"; exit 1; }; \
+	done
+	@grep -q '"not_run": \[\]' $(MODEL_REPORT) \
+	  || { echo "handoff: $(MODEL_REPORT) is not from a whole run"; exit 1; }
+	@grep -q "\"$$(sha256sum < $(B)/finish/finish.def | cut -d' ' -f1)\"" $(MODEL_REPORT) \
+	  || { echo "handoff: the sign-off run in $(SIGNOFF_OUT) did not read $(B)/finish/finish.def"; exit 1; }
+	$(call stamp,$< flow/lib/handoff_model.tcl flow/lib/setup.tcl $(SDC_FILES) $(KIT_FILES) $(KIT_LIB_TYP) \
+	  $(MACRO_LIBS_TYP) $(MODEL_SPEFS),$(TOP) $(MODES))
+
+$(B)/handoff_models/$(TOP).spef: $(B)/handoff_models.stamp
+	@echo "== $(LEVEL): hand-off timing models from sign-off's parasitics"
+	@rm -rf $(B)/handoff_models && mkdir -p $(B)/handoff_models
+	$(call run_model,slow_1p08V_125C,$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef,$(KIT_LIB_SLOW) $(MACRO_LIBS_SLOW))
+	$(call run_model,typ_1p20V_25C,$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef,$(KIT_LIB_TYP) $(MACRO_LIBS_TYP))
+	$(call run_model,fast_1p32V_m40C,$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef,$(KIT_LIB_FAST) $(MACRO_LIBS_FAST))
+	cp $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $@.new
+	@mv $@.new $@
 
 handoff-check: handoff-lef handoff-timing
 
@@ -57,7 +91,9 @@ boundary_mode = $(word 1,$(subst _, ,$(1)))
 boundary_corner = $(word 2,$(subst _, ,$(1)))
 boundary_spef = $(SIGNOFF_OUT)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
 boundary_libs = $(if $(filter slow,$(1)),$(FLAT_LIBS_SLOW),$(FLAT_LIBS_FAST))
-boundary_engine_lib = $(HANDOFF)/dfe_engine/dfe_engine_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
+# the engine's Liberty under test; MODEL_DIR=build/dfe_engine/views gives the flow's own
+MODEL_DIR ?= $(HANDOFF)/dfe_engine
+boundary_engine_lib = $(MODEL_DIR)/dfe_engine_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
 boundary_engine_spef = $(ENGINE_OUT)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
 boundary_inputs = --sdc constraints/dfe_top/$(call boundary_mode,$(1)).sdc --mode $(call boundary_mode,$(1)) \
   --corner $(call boundary_corner,$(1)) --spef $(call boundary_spef,$(call boundary_corner,$(1))) \

@@ -29,15 +29,23 @@ add() {
     sources+=("$@")
 }
 
+# The engine's timing models and SPEF come from its sign-off parasitics, the rest
+# from the views stage of each level
 for level in dfe_engine dfe_top; do
     views=$build/$level/views
+    timing=$views
+    timing_stage=views
+    if [ "$level" = dfe_engine ]; then
+        timing=$build/$level/handoff_models
+        timing_stage=handoff_models
+    fi
     add "$views/$level.lef" "$level/$level.lef" "$level" lef - views
     for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
-        add "$views/${level}_$corner.lib" "$level/${level}_$corner.lib" "$level" liberty "$corner" views
+        add "$timing/${level}_$corner.lib" "$level/${level}_$corner.lib" "$level" liberty "$corner" $timing_stage
     done
     add "$views/$level.v" "$level/$level.v" "$level" verilog - views
     add "$views/${level}_supply.v" "$level/${level}_supply.v" "$level" "verilog with supply pins" - views
-    add "$views/$level.spef" "$level/$level.spef" "$level" spef slow_1p08V_125C views
+    add "$timing/$level.spef" "$level/$level.spef" "$level" spef slow_1p08V_125C $timing_stage
     add "$views/$level.sdc" "$level/${level}_func.sdc" "$level" sdc func views
     add "$views/${level}_shift.sdc" "$level/${level}_shift.sdc" "$level" sdc shift views
     add "$build/$level/finish/finish.gds" "$level/$level.gds" "$level" gds - finish
@@ -64,12 +72,15 @@ run_of() {
     local source=$1 stage=$2 level=$3 stamp
     case $stage in
         views) stamp=$build/$level/views.stamp ;;
+        handoff_models) stamp=$build/$level/handoff_models.stamp ;;
         finish) stamp=$build/$level/finish.stamp ;;
         rules) stamp="" ;;
     esac
     local when
     when=$(date -u -r "$source" '+%Y-%m-%d %H:%M UTC')
-    if [ -n "$stamp" ]; then
+    if [ "$stage" = handoff_models ]; then
+        echo "hand-off models of $level from sign-off's parasitics (stamp $(sha256sum "$stamp" | cut -c1-12)), $when"
+    elif [ -n "$stamp" ]; then
         echo "$stage of $level (stamp $(sha256sum "$stamp" | cut -c1-12)), $when"
     else
         echo "rule check on build/$level/finish/finish.def, $when"
