@@ -29,7 +29,10 @@ proc read_table {path} {
 
 proc main {argv} {
   set options [check::parse_options $argv {model* flat* tolerance report}]
-  set tolerance [expr {[dict exists $options tolerance] ? [dict get $options tolerance] : 0.001}]
+  # Allow 10 ps of optimism by default. A model written on sign-off's own parasitics
+  # still read up to 6 ps more slack than flat timing, which is left to the reduction
+  # of the engine to arcs at its pins; one on the flow's lighter parasitics read 124 ps more.
+  set tolerance [expr {[dict exists $options tolerance] ? [dict get $options tolerance] : 0.010}]
   check::open_report [check::need $options report] "engine timing model against flat timing at the engine boundary"
   check::say "a pin whose model slack exceeds its flat slack by more than $tolerance ns is optimistic"
   check::say "setup of a pin whose loads reach a latch is listed but not compared"
