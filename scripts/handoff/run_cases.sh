@@ -62,6 +62,16 @@ run_case model_optimistic 1 "optimistic: func/slow u_blk0/a setup model 2.5500 f
     --model $cases/model_optimistic.tsv --flat $cases/flat.tsv
 run_case model_missing 1 "FAIL func/slow u_blk0/a hold: timed flat (0.4000 ns) but not in the model" compare_boundary \
     --model $cases/model_missing.tsv --flat $cases/flat.tsv
+run_case model_within_tolerance 0 "largest optimism of one pin: +0.0080 ns" compare_boundary \
+    --model $cases/model_within.tsv --flat $cases/flat.tsv
+run_case model_over_tolerance 1 "optimistic: func/slow u_blk0/a setup model 2.5110 flat 2.5000 (+0.0110 ns)" compare_boundary \
+    --model $cases/model_over.tsv --flat $cases/flat.tsv
+
+# five engine pins of the top, with the flow's own model and with the hand-off model
+run_case engine_flow_views 1 "optimistic: func/slow u_engine2/sym_data[21] setup model 5.0039 flat 4.8799 (+0.1240 ns)" \
+    compare_boundary --model $cases/engine_views.tsv --flat $cases/engine_flat.tsv
+run_case engine_handoff_model 0 "largest optimism of one pin: +0.0057 ns" compare_boundary \
+    --model $cases/engine_handoff.tsv --flat $cases/engine_flat.tsv
 
 # gathering stops on a missing view
 mkdir -p "$out/empty_build"
