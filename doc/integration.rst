@@ -71,8 +71,8 @@ then runs the view checks of ``scripts/handoff`` on the gathered files.
      - no
    * - ``dfe_engine.spef``
      - engine
-     - slow, the flow's extraction
-     - yes
+     - slow, the sign-off extraction
+     - no
    * - ``dfe_engine_func.sdc``, ``dfe_engine_shift.sdc``
      - engine
      - func, shift
@@ -92,17 +92,22 @@ connections. The SDC files are written behind the built clock trees, so their po
 mean clock arrival at the port registers, and they leave out the driving cells, which name the kit's slow
 library.
 
-The views marked as estimates rest on an abstract or on the flow's own extraction:
+The views marked as estimates rest on a timing model or on the flow's own extraction:
 
-* The engine's Liberty views are its timing model. Against flat timing of the top with both netlists and
-  the sign-off parasitics, the model reads up to 0.12 ns more setup slack at the engine outputs and up to
-  0.11 ns more hold slack at its inputs at the slow corner (run ``handoff_views_1``).
-  The model was written from the flow's extraction, whose parasitics are lighter than sign-off's. Time
+* The engine's Liberty views are timing models written on the parasitics of the engine's whole sign-off
+  run, one corner at a time. Against flat timing of the top with both netlists and the sign-off
+  parasitics of each level, in both modes at the slow and fast corners, they read at most 0.006 ns more
+  slack than flat timing on any engine pin, and at most 0.011 ns less (run ``handoff_views_2``). Time
   paths into and out of the engines on the flat netlists with the SPEF of each level if you need them
   exactly.
-* The top's Liberty views contain the engines as their models.
-* The SPEF files come from the flow's extraction. Sign-off extracts each level again with its own
-  settings, which give larger capacitance.
+* The top's own layout was placed, routed and signed off with the flow's model of the engine, which is
+  written on the flow's lighter extraction and reads up to 0.124 ns more setup slack at the engine's
+  outputs and up to 0.108 ns more hold slack at its inputs than flat timing (run ``handoff_views_1``). The
+  top is therefore judged by the project's flat timing check with both netlists and the sign-off SPEF
+  of each level, not by that model. The top's Liberty views contain the engines as those flow models.
+* The top's SPEF comes from the flow's extraction. Sign-off extracts the top again with its own
+  settings, which give larger capacitance. The engine's SPEF is the slow corner of its sign-off
+  extraction.
 
 No view rests on a typical-only SRAM model: the kit gives both SRAMs slow, typical and fast views. Note
 that its fast SRAM views are characterized at -55 C, against -40 C for the standard cells.
@@ -288,5 +293,5 @@ What was not run
 These hand-off views come from the top's layout built at 5e17d21 and the engine of
 ``dfe_engine_signoff_3``. On that top layout, DRC of the merged GDS, power and IR drop and a whole sign-off
 have not been run. The abstract of the top has been read by OpenROAD's LEF reader, but no chip-level
-placement or routing has used it. The engine's timing model has not been corrected for the difference in
-extraction described above (run ``handoff_views_1``).
+placement or routing has used it. The top was not placed, routed or signed off again with the
+engine's hand-off models, and the typical corner of those models was not compared with flat timing.
