@@ -21,6 +21,11 @@ checkout and the run that made it (the make stage, the hash of that stage's inpu
 missing view fails the target, and so does a rule report that counts a violation. ``make handoff-check``
 then runs the view checks of ``scripts/handoff`` on the gathered files.
 
+The engine's Liberty files and SPEF are written by ``make handoff-models``, which ``make handoff`` calls,
+from the SPEF of each corner of the engine's whole sign-off run in ``build/signoff/dfe_engine/``. Run
+that sign-off first (``make signoff-run LEVEL=dfe_engine``). The step stops if the run is missing, left a
+group out, or did not read the engine's current finished layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 12 30 12
