@@ -60,7 +60,11 @@ func fast   out of, hold     -0.022 to +0.029 ns      -0.002 to +0.003 ns
 
 Mode ``shift`` gives the same spans within 1 ps. On ``sym_data[28]`` of engine 0 (func, slow) the setup
 slack out of the engine is 4.163 ns with the flow's model, 4.052 ns with the hand-off model and 4.054 ns
-flat.
+flat. The model's arc from the clock pin to that output now takes 2.204 ns, against 2.094 ns in the flow's
+model and 2.198 ns flat from the engine's first clock buffer to its output buffer (``handoff_views_1``)::
+
+    model  0.0541  0.0022  1.1458 ^ u_engine0/clk_core (dfe_engine)
+    model  0.0708  2.2041  3.3499 ^ u_engine0/sym_data[28] (dfe_engine)
 
 The residual of the hand-off model is small and mostly systematic: about 2 ps more setup slack into the
 engine, 2 ps less hold slack into it, and the opposite out of it, as if the model's clock reached the
@@ -69,7 +73,9 @@ which the context SRAM drives. The cause was not traced. It is taken to be the r
 arcs at its pins, since both views read the same parasitics.
 
 ``compare_boundary.tcl`` now allows 10 ps of optimism by default, above the 5.7 ps measured and far below
-the 124 ps of the flow's model. On the hand-off models::
+the 124 ps of the flow's model. ``make handoff-check`` then ran end to end in 16.5 minutes, one timing run
+at a time, and gave the same eight tables byte for byte. The three abstract checks
+passed as before (0 violations each). On the hand-off models::
 
     largest difference of one pin: -0.0111 ns, shift/slow u_engine3/mem_rdata[12] setup (model 0.857 against 0.8681 ns)
     largest optimism of one pin: +0.0057 ns, func/slow u_engine2/mem_rdata[12] hold (model 2.6414 against 2.6357 ns)
