@@ -35,5 +35,5 @@ PLACE_SCRIPTS := flow/dfe_top/place.tcl flow/dfe_top/scan.tcl flow/lib/scan.tcl 
 ROUTE_SCRIPTS := flow/dfe_top/route.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl
 
 # ECO on the routed top, and a finish stage that starts from it
-ECO_SCRIPTS := flow/dfe_top/eco.tcl flow/lib/floorplan.tcl
+ECO_SCRIPTS := flow/dfe_top/eco.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl
 FINISH_SCRIPTS := flow/dfe_top/finish.tcl

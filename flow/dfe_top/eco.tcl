@@ -2,6 +2,7 @@
 
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/clock_access.tcl
 
 load_stage route
 pad_large_cells
@@ -86,6 +87,150 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
+detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+
+# A piece of a wire at a point, by kind and layer: the index of the first, or -1
+proc piece_at {pieces kind layer x y} {
+    set index 0
+    foreach piece $pieces {
+        lassign $piece type name px py
+        if {$type eq $kind && $px == $x && $py == $y
+            && (($kind eq "via" && [lindex [via_layers $name] 0] eq $layer) || ($kind ne "via" && $name eq $layer))} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+# The segment on a layer that starts or ends at a point: its index and its other end, or {}
+proc segment_from {pieces layer x y} {
+    set index 0
+    foreach piece $pieces {
+        lassign $piece type name x1 y1 - x2 y2
+        if {$type eq "segment" && $name eq $layer} {
+            if {$x1 == $x && $y1 == $y} {
+                return [list $index $x2 $y2]
+            }
+            if {$x2 == $x && $y2 == $y} {
+                return [list $index $x1 $y1]
+            }
+        }
+        incr index
+    }
+    return {}
+}
+
+# Move a trunk's stack off a reserved track
+# Where a clock pin's Via1 stands on a reserved Metal4 track, the router jogs on Metal3 to the next
+# track for its Via3, and the pin's one free track lies on the reserved track's other side, so the
+# stack planner finds no Metal4 jog that keeps clear of it. The whole stack, the trunk's Metal4 run
+# above it and the Via4 at its top move to the free track, and the Metal5 run reaches over.
+proc move_reserved_stacks {trunks} {
+    set moved {}
+    foreach iterm [trunk_pins $trunks] {
+        set net [$iterm getNet]
+        set pieces [wire_pieces [$net getWire]]
+        set boxes [pin_boxes $iterm]
+        set index 0
+        foreach piece $pieces {
+            lassign $piece type name x1 y
+            incr index
+            if {$type ne "via" || [lindex [via_layers $name] 0] ne "Metal1" || ![reserved_track $x1]
+                || ![box_inside [list $x1 $y $x1 $y] $boxes]} {
+                continue
+            }
+            set via2 [piece_at $pieces via Metal2 $x1 $y]
+            set jog [segment_from $pieces Metal3 $x1 $y]
+            if {$via2 < 0 || $jog eq {}} {
+                continue
+            }
+            lassign $jog jog_index xt yt
+            set via3 [piece_at $pieces via Metal3 $xt $yt]
+            set run [segment_from $pieces Metal4 $xt $yt]
+            if {$yt != $y || $via3 < 0 || $run eq {}} {
+                continue
+            }
+            lassign $run run_index xr y2
+            set via4 [piece_at $pieces via Metal4 $xr $y2]
+            set span [segment_from $pieces Metal5 $xr $y2]
+            if {$xr != $xt || $via4 < 0 || $span eq {}} {
+                continue
+            }
+            set free [lsort -command [list by_distance $x1] [free_stack_tracks $boxes]]
+            if {![llength $free]} {
+                continue
+            }
+            set xf [lindex $free 0]
+
+            # rewrite the stack, the run and the span's end
+            set via1 [expr {$index - 1}]
+            set pieces [lreplace $pieces $via1 $via1 [lreplace $piece 2 2 $xf]]
+            set pieces [lreplace $pieces $via2 $via2 [lreplace [lindex $pieces $via2] 2 2 $xf]]
+            set pieces [lreplace $pieces $via3 $via3 [lreplace [lindex $pieces $via3] 2 2 $xf]]
+            set pieces [lreplace $pieces $via4 $via4 [lreplace [lindex $pieces $via4] 2 2 $xf]]
+            set segment [lindex $pieces $run_index]
+            lset segment 2 $xf
+            lset segment 5 $xf
+            set pieces [lreplace $pieces $run_index $run_index $segment]
+            lassign $span span_index
+            set segment [lindex $pieces $span_index]
+            if {[lindex $segment 2] == $xr && [lindex $segment 3] == $y2} {
+                set segment [lreplace $segment 2 2 $xf]
+            } else {
+                set segment [lreplace $segment 5 5 $xf]
+            }
+            set pieces [lreplace $pieces $span_index $span_index $segment]
+            set kept [list [least_area_patch Metal3 x {} $xf $y [expr {$xt - $xf}]]]
+            set position 0
+            foreach other $pieces {
+                lassign $other type layer px py
+                if {$position == $jog_index} {
+                    incr position
+                    continue
+                }
+                if {$type eq "patch" && $py == $y && ($px == $x1 || $px == $xt)} {
+                    lappend kept [lreplace $other 2 2 $xf]
+                } else {
+                    lappend kept $other
+                }
+                incr position
+            }
+            write_wire_pieces $net $kept
+            lappend moved [list [$net getName] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $xf]]
+            break
+        }
+    }
+    puts "eco: [llength $moved] trunk stacks moved off reserved tracks: [join [lmap entry $moved {format "%s (%.2f -> %.2f)" {*}$entry}] {, }]"
+    return [lmap entry $moved {lindex $entry 0}]
+}
+
+# Route again the other nets that a moved stack meets, around it, and stack the jogs that this
+# leaves on other trunks, for a few rounds
+for {set round 1} {$round <= 4} {incr round} {
+    set moved_nets [move_reserved_stacks [clock_trunk_nets]]
+    if {![llength $moved_nets]} {
+        break
+    }
+    drt::check_drc -output_file $flow_out/drc_moved.rpt
+    set others {}
+    foreach marker [drc_markers $flow_out/drc_moved.rpt] {
+        foreach name [lindex $marker 5] {
+            if {[string map {\\ {}} $name] ni $moved_nets && $name ni $moved_nets} {
+                dict set others $name 1
+            }
+        }
+    }
+    foreach name [dict keys $others] {
+        set net [find_net $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: round $round, [dict size $others] nets beside the moved stacks routed again"
+    detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+    stack_clock_access [clock_trunk_nets] $flow_out/drc_stack.rpt TopMetal1
+}
 detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 check_antennas -report_file $flow_out/antennas.rpt
 
