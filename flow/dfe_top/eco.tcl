@@ -13,6 +13,23 @@ set block [ord::get_db_block]
 set_extraction_rules_file $::env(FLOW_RCX)
 extract_parasitics -for_timing
 
+# Time the wires as sign-off does at the slow corner
+# The rules are nominal, and sign-off takes the slow corner's capacitance as 1.12 times theirs. At
+# nominal capacitance the repair left a drive-1 gate on 153 fF of wire (+0.169 ns in the flow, -0.001 ns
+# at sign-off). The whole stage reads the heavier wires, which only the setup repair uses.
+write_spef $flow_out/eco_nominal.spef
+set file [open $flow_out/eco_nominal.spef]
+set text [read $file]
+close $file
+if {![regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text]} {
+    error "eco: no capacitance unit of 1 PF in the extracted SPEF"
+}
+set file [open $flow_out/eco_slow.spef w]
+puts -nonewline $file $text
+close $file
+read_spef $flow_out/eco_slow.spef
+file delete $flow_out/eco_nominal.spef $flow_out/eco_slow.spef
+
 # Note each net's pins and each cell's place before the repair
 set pins_before {}
 foreach net [$block getNets] {
