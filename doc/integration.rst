@@ -185,7 +185,7 @@ Pins
      - TopMetal1
      - whole block
 
-The soft-symbol pins end 0.3 um west of the notch's line, and you reach them from the notch on Metal3.
+The soft-symbol pins end on the notch's line, and you reach them from the notch on Metal3.
 Along every edge that holds pins, the abstract leaves a band of 10 um open on Metal1 to Metal3, in which
 only the block's real shapes stand. The budgets of every interface are given in the interface
 specification, section Ports.
@@ -206,8 +206,8 @@ included, the project's check reads:
 ==========  =========  ==========  ===========================
 Corner      Insertion  Skew        Run record
 ==========  =========  ==========  ===========================
-slow        2.953 ns   0.445 ns    ``dfe_top_closure_1``
-fast        1.249 ns   0.229 ns    ``dfe_top_closure_1``
+slow        2.971 ns   0.457 ns    ``signoff_clean_1``
+fast        1.221 ns   0.171 ns    ``signoff_clean_1``
 ==========  =========  ==========  ===========================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew. The insertion of ``clk_fe`` and ``clk_reg`` was not
@@ -229,11 +229,10 @@ between the levels, since their drops add, and your own drop down to those vias 
 =========  ======  ========  ======================================================================
 Level      Share   Measured  Run record
 =========  ======  ========  ======================================================================
-engine     1.5%    0.105%    ``dfe_engine_signoff_3``, from the engine's TopMetal1 pins
-top        1.5%    0.26%     ``dfe_top_signoff_2`` at 905cbce, sources at a 200 um pitch for each net
+engine     1.5%    0.137%    ``signoff_clean_1``, from the engine's TopMetal1 pins
+top        1.5%    0.403%    ``signoff_clean_1``, sources at a 200 um pitch for each net
 =========  ======  ========  ======================================================================
 
-The top's drop has not been measured again on the current layout.
 
 
 Routing over the block
@@ -288,15 +287,15 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz
 through 1,790 to 1,793 of the top's own flops, then through chain i of engines 0 to 3 in turn (678 flops
 each). A lockup latch (``sg13g2_dllrq_1``) separates each change of clock domain and each entry into an
 engine, so you can shift every chain as one register on the tester clock. The project's scan shift check
-returned each chain's pattern after 4,502 to 4,505 shift cycles (run records ``dfe_top_closure_1`` and
-``dfe_engine_signoff_3``). The scan ports have budgets of 16 ns each way in mode ``shift``.
+returned each chain's pattern after 4,502 to 4,505 shift cycles (run ``signoff_clean_1``). The scan ports have budgets of 16 ns each way in mode ``shift``.
 
 
 What was not run
 ================
 
-These hand-off views come from the top's layout built at 5e17d21 and the engine of
-``dfe_engine_signoff_3``. On that top layout, DRC of the merged GDS, power and IR drop and a whole sign-off
-have not been run. The abstract of the top has been read by OpenROAD's LEF reader, but no chip-level
+These hand-off views come from the layouts of run ``signoff_clean_1`` (engine at 408d2a6, top at 740c913),
+which gave SIGNOFF PASS at both levels. No release run has been made, and the kit's extra DRC rules have not
+been run on that top. The comparison of the engine's timing model with flat timing ran on the previous top
+(``handoff_views_2``), not on this one. The abstract of the top has been read by OpenROAD's LEF reader, but no chip-level
 placement or routing has used it. The top was not placed, routed or signed off again with the
 engine's hand-off models, and the typical corner of those models was not compared with flat timing.

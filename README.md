@@ -10,48 +10,46 @@ canceller for every channel on its idle samples, and merges the soft symbols for
 
 ![Routed top level: the four engines, the hub in the south-west and the notch in the north-east](runs/dfe_top_routed.png)
 
-The design is not signed off. The engine's layout gave SIGNOFF PASS in its last whole run, and its
-release run against the current limits fails only on mutants (25 of 30 caught by the top-level
-testbench, 26 needed). The top was routed again at 5e17d21, which brought its clock layer rule from
-14 to 0 and its setup slack from +0.002 to +0.395 ns; the groups of `signoff run` that a layout change
-moves pass on it, but DRC of its merged GDS and a whole sign-off have not been run on it. Its routed
-`sym_` pins stand 0.3 um inside the notch's line, which fails the project's floorplan target. The
-table gives each target against the latest measured result; `signoff/pending` is empty.
+Both levels give SIGNOFF PASS with every project check passing (run `signoff_clean_1`). `make signoff`
+ran from a clean checkout of 408d2a6 into an empty build folder and passed the engine. Its top level found
+two faults, whose fixes changed only the top's layout scripts, and `make signoff-level LEVEL=dfe_top` then
+passed the top at 740c913 in the same build folder, where the engine's inputs are unchanged. The design is
+not released: no `--release` run has been made at either level, and the kit's extra DRC rules, which the
+top's whole run leaves out as a release does, have not been run on the final top. The engine is judged by
+its own testbench. `signoff/pending` is empty.
 
-Figures come from `signoff run` unless marked as the project's own checks. Engine figures are from
-run `dfe_engine_signoff_3` at d465f71 (`runs/dfe_engine_signoff_3.rst`), whose layout make rebuilds
-byte for byte at 5e17d21, and from its release run `dfe_engine_release_1` at 5e17d21
-(`runs/dfe_engine_release_1.rst`). Top figures are from the partial run `dfe_top_checks_1` and the
-project's checks on the layout built at 5e17d21 (`runs/dfe_top_closure_1.rst`); where a group was not
-rerun, the figure is from the whole run `dfe_top_signoff_2` at 905cbce and says so.
+Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_1`
+(`runs/signoff_clean_1.rst`): engine at 408d2a6, top at 740c913. Figures of the hand-off views come from
+`handoff_views_2` (`runs/handoff_views_2.rst`).
 
 | target | limit | engine (`dfe_engine`) | top (`dfe_top`) | state |
 |---|---|---|---|---|
-| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.395 ns (worst path inside the sequencer; 0.15 ns ECO margin) | met |
-| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.059 ns | met |
+| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.222 ns (worst end inside the sequencer) | met |
+| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.009 ns (a shift-mode scan path into the sequencer) | met, thin |
 | front-end 102.4 MHz, register port 50 MHz | met | - | slack check passes every mode and corner | met |
 | port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack, sdc and constrained checks pass | met |
-| flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latches), hold +0.140 ns slow, +0.061 ns fast; port paths left to sign-off | met |
+| flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latches), hold +0.009 ns slow, +0.031 ns fast; port paths left to sign-off | met |
 | soft-symbol throughput | >= 81.5 Msym/s | - | 81.85 Msym/s (testbench workload) | met |
 | decision loop | <= 4 cycles | assertion in every run | - | met |
 | burst to burst | <= 36 idle cycles | assertion in every run | longest gap at the port 41 cycles (P + 36 + 3 allowed) | met |
 | cells | 38,000 planned (76,000 limit) / 43,000 planned (86,000) | 38,117 (37,028 logic) | 43,096 (41,399 logic) | met |
 | die area | 1,634,877 / 15,975,266 um2 | 1,634,876 um2 | 15,975,265 um2 (the whole box; the notch is blocked) | met |
 | partition utilization | 50% | 49.3% | 55.4% | met |
-| static IR drop | 1.5% per level | 0.11% | 0.26% (905cbce, not rerun) | met at 905cbce |
-| core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.95 ns slow, 1.25 ns fast | met |
-| core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.445 ns slow, 0.229 ns fast | met |
+| static IR drop | 1.5% per level | 0.137% | 0.403% | met |
+| core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.971 ns slow, 1.221 ns fast | met |
+| core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.457 ns slow, 0.171 ns fast | met |
 | neighbouring engines (project check) | <= 40 um | - | 34.56 um (engines 0 and 1, 2 and 3) | met |
-| DRC | 0 | pass (release run, without the kit's extra rules; whole run with them) | pass at 905cbce; not run on the 5e17d21 layout | top open |
-| LVS | clean | pass | pass (5e17d21, checked against the engine release run's report of the rebuilt engine GDS) | met |
-| clock layers rule (project check) | 0 | 0 | 0 (14 at 905cbce) | met |
+| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules not run on this layout) | met, extra rules open |
+| LVS | clean | pass | pass (12 of 12) | met |
+| clock layers rule (project check) | 0 | 0 | 0 | met |
 | padding rule (project check) | 0 | 0 | 0 | met |
 | free Metal4 tracks rule (project check) | 0 | 0 | 0 | met |
-| routed floorplan targets (project check) | pass | pass | fails: 34 `sym_` pins 0.3 um inside the notch's line | top open |
-| scan shift, four-state (project checks) | pass | scan shift pass | both pass (8 chains of 1,790 to 1,793 flops) | met |
-| coverage | 90% lines and branches | pass with the top-level testbench alone (release run) | 99.22%, 98.15% (905cbce) | met |
-| mutants | 85% and 70% | 28 of 30, 20 of 20 with the engine port testbench; 25 of 30 by the top-level testbench alone, which a release counts | 28 of 30, 16 of 20 (905cbce) | engine release open |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (whole run, d465f71); SIGNOFF FAIL at release (mutants) | whole run not repeated since 905cbce (SIGNOFF OPEN on size, now passing) | open |
+| routed floorplan targets (project check) | pass | pass | pass (250 pins on their sides, `sym_` pins on the notch's line) | met |
+| scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles) | met |
+| coverage | 90% lines and branches | 100%, 100% (engine testbench) | 99.22%, 98.15% | met |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 16 of 20 | met |
+| engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 5.7 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (408d2a6) | SIGNOFF PASS (740c913) | met by whole runs; no release run |
 
 RTL freeze is declared at commit 3966c46. The engine outline is 1,386.24 by 1,179.36 um (die
 1.635 mm2, core 1.596 mm2); the top outline is 5,652.48 by 2,826.24 um with its north-east quarter
@@ -63,7 +61,7 @@ notched (die 15.975 mm2, core 15.832 mm2).
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` (package, SRAM, clock gate and synchronizer wrappers), `engine/`, `top/` |
 | `model/` | bit-exact reference model (SystemVerilog package) |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking testbenches: the top-level testbench and the engine testbench (`tb/engine/`) |
 | `tests/` | unit tests of the units, the model's own cases, check cases (`tests/cases/`) |
 | `constraints/` | SDC for each level, by clock and interface, modes `func` and `shift` |
 | `flow/` | Tcl flow: a small library (`flow/lib/`) and the setup, floorplan and clock files of each level |
@@ -84,7 +82,9 @@ tools listed in `tools/README.rst`, and the `signoff` command, which is the proj
 | `make synth place LEVEL=dfe_engine` | one level through placement (each stage restarts only when its inputs' content changed) |
 | `make finish views LEVEL=dfe_engine` | clock tree, routing, finish and the hand-off views of a level |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
-| `tests/run_bench.sh` | every testbench run in Verilator, with its time and verdict |
+| `make drc-extra LEVEL=dfe_top` | the kit's extra DRC rules on the top's GDS, which its whole run leaves out |
+| `make handoff handoff-check` | every hand-off view of both levels in `build/handoff/` with a manifest, and the view checks (see `doc/integration.rst`); needs the engine's whole sign-off run first |
+| `tests/run_bench.sh` | every run of the top-level testbench in Verilator, with its time and verdict (the engine testbench runs in `make ci`) |
 
 Results go to `build/`, which you can point at any folder (`build` may be a link).
 
@@ -93,3 +93,5 @@ Results go to `build/`, which you can point at any folder (`build` may be a link
 The project needs the installed `signoff` command; only `SIGNOFF PASS` from `signoff run signoff/NAME.toml` at both levels, together with the project's own
 checks (flat timing, insertion delay and skew through the hierarchy, the three manufacturability
 rules, scan shift, four-state reset), signs the design off. Open items stand in `signoff/pending`.
+The top's configuration leaves the kit's extra DRC rules out of its whole run, as a release does, and
+`make drc-extra LEVEL=dfe_top` runs them on the same GDS.
