@@ -156,7 +156,7 @@ ended the top's sign-off run. It has not been run on the layout of 740c913. Run 
 Not run
 -------
 
-- ``signoff run --release`` at either level. A release compares its figures with the record, so it needs a
+- ``signoff run --release`` at the top. The engine's release run passed afterwards (``dfe_engine_release_2``). A release compares its figures with the record, so it needs a
   recorded whole run first (``--release --record`` together is refused with "CI and releases compare figures
   with the record; write it in a run of your own"), and one whole run at a time left no room for the releases.
 - A single ``make signoff`` over both levels at one commit, as described above.

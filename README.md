@@ -14,8 +14,9 @@ Both levels give SIGNOFF PASS with every project check passing (run `signoff_cle
 ran from a clean checkout of 408d2a6 into an empty build folder and passed the engine. Its top level found
 two faults, whose fixes changed only the top's layout scripts, and `make signoff-level LEVEL=dfe_top` then
 passed the top at 740c913 in the same build folder, where the engine's inputs are unchanged. The design is
-not released: no `--release` run has been made at either level, and the kit's extra DRC rules, which the
-top's whole run leaves out as a release does, have not been run on the final top. The engine is judged by
+not released: the engine's release run passed (`dfe_engine_release_2`), but the top's has not been made,
+and the kit's extra DRC rules, which the top's whole run leaves out as a release does, have not been run on
+the final top. The engine is judged by
 its own testbench. `signoff/pending` is empty.
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_1`
@@ -47,9 +48,9 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | routed floorplan targets (project check) | pass | pass | pass (250 pins on their sides, `sym_` pins on the notch's line) | met |
 | scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles) | met |
 | coverage | 90% lines and branches | 100%, 100% (engine testbench) | 99.22%, 98.15% | met |
-| mutants | 85% and 70% | 28 of 30, 20 of 20 | 28 of 30, 16 of 20 | met |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone, release run) | 28 of 30, 16 of 20 | met |
 | engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 5.7 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (408d2a6) | SIGNOFF PASS (740c913) | met by whole runs; no release run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (408d2a6); release run SIGNOFF PASS (`dfe_engine_release_2`, 740c913) | SIGNOFF PASS (740c913); no release run | top release open |
 
 RTL freeze is declared at commit 3966c46. The engine outline is 1,386.24 by 1,179.36 um (die
 1.635 mm2, core 1.596 mm2); the top outline is 5,652.48 by 2,826.24 um with its north-east quarter
