@@ -233,6 +233,25 @@ engine     1.5%    0.137%    ``signoff_clean_1``, from the engine's TopMetal1 pi
 top        1.5%    0.403%    ``signoff_clean_1``, sources at a 200 um pitch for each net
 =========  ======  ========  ======================================================================
 
+Sign-off gives the block's power at the typical corner, in mode ``func`` at 137 MHz, from each level's own
+testbench workload, with glitch power left out. The top's figure counts each engine at the engine's own
+sign-off figure:
+
+==========================================  =========
+Part                                        Power
+==========================================  =========
+one engine (engine testbench workload)      37.08 mW
+four engines                                148.32 mW
+nine SRAMs of the top                       2.61 mW
+the top's own cells                         41.68 mW
+whole block                                 192.61 mW
+==========================================  =========
+
+The engine's figure comes from the engine testbench's workload, which switches the engine more than the
+top-level testbench's did: with the top-level testbench as the engine's bench, the engine read 23.73 mW and
+the block 138.9 mW (run ``dfe_top_signoff_2``). The block's rise of 53.4 mW is four times the engine's. Take
+the figure as an estimate of a busy block, not a measured chip.
+
 
 
 Routing over the block

@@ -42,3 +42,5 @@ signoff_clean_1_engine,dfe_engine,408d2a6,signoff,4,0.000,,0.073,,0,693431,38117
 signoff_clean_1_top_a,dfe_top,52e041e,signoff,4,-0.001,,,,,,43096,top level in the clean build folder: slack FAIL by 1.2 ps at one end (drive-1 NAND on 153 fF); run killed by the out-of-memory killer during DRC and LVS beside an extra-rule DRC; flat timing fails on the same path; rules 0
 signoff_clean_1_top,dfe_top,740c913,signoff,4,0.222,,0.009,,0,1367280,43096,top level in the clean build folder with --record: SIGNOFF PASS (30 passed); every project check passes; the kit's extra DRC rules left out; no release run
 dfe_engine_release_2,dfe_engine,740c913,release,4,0.000,,0.073,,0,693431,38117,release run SIGNOFF PASS (30 passed) with the engine testbench alone; mutants 28 of 30 and 20 of 20; figures match the record
+signoff_clean_2_engine,dfe_engine,ccf1a41,signoff,4,0.000,,0.073,,0,693431,38117,make signoff of both levels from one clean clone with --record: SIGNOFF PASS (29 passed); every project check passes; layout byte-identical to signoff_clean_1; record unchanged
+signoff_clean_2_top,dfe_top,ccf1a41,signoff,4,0.222,,0.009,,0,1367276,43096,same make signoff run: SIGNOFF PASS (30 passed); every project check passes; the kit's extra DRC rules left out; layout byte-identical to signoff_clean_1
