@@ -44,3 +44,5 @@ signoff_clean_1_top,dfe_top,740c913,signoff,4,0.222,,0.009,,0,1367280,43096,top 
 dfe_engine_release_2,dfe_engine,740c913,release,4,0.000,,0.073,,0,693431,38117,release run SIGNOFF PASS (30 passed) with the engine testbench alone; mutants 28 of 30 and 20 of 20; figures match the record
 signoff_clean_2_engine,dfe_engine,ccf1a41,signoff,4,0.000,,0.073,,0,693431,38117,make signoff of both levels from one clean clone with --record: SIGNOFF PASS (29 passed); every project check passes; layout byte-identical to signoff_clean_1; record unchanged
 signoff_clean_2_top,dfe_top,ccf1a41,signoff,4,0.222,,0.009,,0,1367276,43096,same make signoff run: SIGNOFF PASS (30 passed); every project check passes; the kit's extra DRC rules left out; layout byte-identical to signoff_clean_1
+dfe_engine_release_3,dfe_engine,ccf1a41,release,4,0.000,,0.073,,0,693431,38117,release run SIGNOFF PASS (30 passed) in the build folder of signoff_clean_2; mutants 28 of 30 and 20 of 20 by the engine testbench alone; record 15 of 15
+dfe_top_release_1,dfe_top,ccf1a41,release,4,0.222,,0.009,,0,1367276,43096,release run SIGNOFF PASS (31 passed) in the build folder of signoff_clean_2; top-level testbench alone: mutants 28 of 30 and 16 of 20; record 16 of 16
