@@ -101,8 +101,8 @@ The views marked as estimates rest on a timing model or on the flow's own extrac
 
 * The engine's Liberty views are timing models written on the parasitics of the engine's whole sign-off
   run, one corner at a time. Against flat timing of the top with both netlists and the sign-off
-  parasitics of each level, in both modes at the slow and fast corners, they read at most 0.006 ns more
-  slack than flat timing on any engine pin, and at most 0.011 ns less (run ``handoff_views_2``). Time
+  parasitics of each level, in both modes at the slow and fast corners, they read at most 0.0065 ns more
+  slack than flat timing on any engine pin, and at most 0.0099 ns less (run ``handoff_views_3``). Time
   paths into and out of the engines on the flat netlists with the SPEF of each level if you need them
   exactly.
 * The top's own layout was placed, routed and signed off with the flow's model of the engine, which is
@@ -206,8 +206,8 @@ included, the project's check reads:
 ==========  =========  ==========  ===========================
 Corner      Insertion  Skew        Run record
 ==========  =========  ==========  ===========================
-slow        2.971 ns   0.457 ns    ``signoff_clean_1``
-fast        1.221 ns   0.171 ns    ``signoff_clean_1``
+slow        2.971 ns   0.457 ns    ``signoff_clean_2``
+fast        1.221 ns   0.171 ns    ``signoff_clean_2``
 ==========  =========  ==========  ===========================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew. The insertion of ``clk_fe`` and ``clk_reg`` was not
@@ -229,8 +229,8 @@ between the levels, since their drops add, and your own drop down to those vias 
 =========  ======  ========  ======================================================================
 Level      Share   Measured  Run record
 =========  ======  ========  ======================================================================
-engine     1.5%    0.137%    ``signoff_clean_1``, from the engine's TopMetal1 pins
-top        1.5%    0.403%    ``signoff_clean_1``, sources at a 200 um pitch for each net
+engine     1.5%    0.137%    ``signoff_clean_2``, from the engine's TopMetal1 pins
+top        1.5%    0.403%    ``signoff_clean_2``, sources at a 200 um pitch for each net
 =========  ======  ========  ======================================================================
 
 Sign-off gives the block's power at the typical corner, in mode ``func`` at 137 MHz, from each level's own
@@ -283,7 +283,7 @@ context SRAM of engine 3                            4,558.08 to 5,342.56        
 
 Each pair of burst buffers stands in two columns, 119.04 to 821.87 um and 862.08 to 1,564.91 um, with a
 channel of 40.21 um between them whose tracks are open. The three rule reports of each level count 0
-violations on the layouts gathered by run ``handoff_views_1`` (clock layers, padding and free Metal4
+violations on the layouts gathered by run ``handoff_views_3`` (clock layers, padding and free Metal4
 tracks).
 
 
@@ -306,15 +306,17 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz
 through 1,790 to 1,793 of the top's own flops, then through chain i of engines 0 to 3 in turn (678 flops
 each). A lockup latch (``sg13g2_dllrq_1``) separates each change of clock domain and each entry into an
 engine, so you can shift every chain as one register on the tester clock. The project's scan shift check
-returned each chain's pattern after 4,502 to 4,505 shift cycles (run ``signoff_clean_1``). The scan ports have budgets of 16 ns each way in mode ``shift``.
+returned each chain's pattern after 4,502 to 4,505 shift cycles (run ``signoff_clean_2``). The scan ports have budgets of 16 ns each way in mode ``shift``.
 
 
 What was not run
 ================
 
-These hand-off views come from the layouts of run ``signoff_clean_1`` (engine at 408d2a6, top at 740c913),
-which gave SIGNOFF PASS at both levels. No release run has been made, and the kit's extra DRC rules have not
-been run on that top. The comparison of the engine's timing model with flat timing ran on the previous top
-(``handoff_views_2``), not on this one. The abstract of the top has been read by OpenROAD's LEF reader, but no chip-level
-placement or routing has used it. The top was not placed, routed or signed off again with the
-engine's hand-off models, and the typical corner of those models was not compared with flat timing.
+These hand-off views come from the layouts of run ``signoff_clean_2`` at ccf1a41, release 1.0, which gave
+SIGNOFF PASS at both levels, and whose release runs passed too (``dfe_engine_release_3``,
+``dfe_top_release_1``). The kit's extra DRC rules ran on the engine in that run. On the top they run apart
+from sign-off (``make drc-extra LEVEL=dfe_top``), and ``runs/release_1_0.rst`` gives their state. The abstract of the top has been read by OpenROAD's LEF reader and checked
+against its layout, but no chip-level placement or routing has used it. The top was not placed, routed or
+signed off again with the engine's hand-off models, and the typical corner of those models was not compared
+with flat timing. The top's hold margin is +0.009 ns at the slow corner (a scan connection into the
+sequencer), so judge it again after any change near the hub.

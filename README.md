@@ -8,25 +8,26 @@ feedback filter, a slicer and sign-error LMS adaptation. The top level (`dfe_top
 samples of every channel in eight two-port SRAMs, schedules the engines, adapts an ingress
 canceller for every channel on its idle samples, and merges the soft symbols for the FEC decoder.
 
+Release 1.0 is commit ccf1a41 (`runs/release_1_0.rst`).
+
 ![Routed top level: the four engines, the hub in the south-west and the notch in the north-east](runs/dfe_top_routed.png)
 
-Both levels give SIGNOFF PASS with every project check passing (run `signoff_clean_1`). `make signoff`
-ran from a clean checkout of 408d2a6 into an empty build folder and passed the engine. Its top level found
-two faults, whose fixes changed only the top's layout scripts, and `make signoff-level LEVEL=dfe_top` then
-passed the top at 740c913 in the same build folder, where the engine's inputs are unchanged. The design is
-not released: the engine's release run passed (`dfe_engine_release_2`), but the top's has not been made,
-and the kit's extra DRC rules, which the top's whole run leaves out as a release does, have not been run on
-the final top. The engine is judged by
-its own testbench. `signoff/pending` is empty.
+Both levels give SIGNOFF PASS with every project check passing, from one `make signoff` that built them from
+RTL to GDS in a clean checkout of ccf1a41 with an empty build folder (run `signoff_clean_2`). The release runs
+of both levels then passed at the same commit (`dfe_engine_release_3`, `dfe_top_release_1`), each judged by
+its own testbench alone and matching the recorded figures. `signoff/pending` is empty. Not signed off: the
+kit's extra DRC rules on the top, which a release and the top's whole run leave out (see the DRC row), and
+the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top and six
+unexamined surviving mutants of the top.
 
-Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_1`
-(`runs/signoff_clean_1.rst`): engine at 408d2a6, top at 740c913. Figures of the hand-off views come from
-`handoff_views_2` (`runs/handoff_views_2.rst`).
+Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_2`
+(`runs/signoff_clean_2.rst`) at ccf1a41. Figures of the hand-off views come from `handoff_views_3`
+(`runs/handoff_views_3.rst`), on the same build.
 
 | target | limit | engine (`dfe_engine`) | top (`dfe_top`) | state |
 |---|---|---|---|---|
 | core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.222 ns (worst end inside the sequencer) | met |
-| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.009 ns (a shift-mode scan path into the sequencer) | met, thin |
+| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.009 ns (a scan path into the sequencer, in both modes) | met, thin |
 | front-end 102.4 MHz, register port 50 MHz | met | - | slack check passes every mode and corner | met |
 | port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack, sdc and constrained checks pass | met |
 | flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latches), hold +0.009 ns slow, +0.031 ns fast; port paths left to sign-off | met |
@@ -37,10 +38,11 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | die area | 1,634,877 / 15,975,266 um2 | 1,634,876 um2 | 15,975,265 um2 (the whole box; the notch is blocked) | met |
 | partition utilization | 50% | 49.3% | 55.4% | met |
 | static IR drop | 1.5% per level | 0.137% | 0.403% | met |
+| power, typical corner, workload | no limit | 37.08 mW (engine testbench) | 192.61 mW (four engines at 37.08 mW included) | reported |
 | core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.971 ns slow, 1.221 ns fast | met |
 | core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.457 ns slow, 0.171 ns fast | met |
 | neighbouring engines (project check) | <= 40 um | - | 34.56 um (engines 0 and 1, 2 and 3) | met |
-| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules not run on this layout) | met, extra rules open |
+| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules are running in `drc_extra_top_1`) | met, extra rules open |
 | LVS | clean | pass | pass (12 of 12) | met |
 | clock layers rule (project check) | 0 | 0 | 0 | met |
 | padding rule (project check) | 0 | 0 | 0 | met |
@@ -48,9 +50,9 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | routed floorplan targets (project check) | pass | pass | pass (250 pins on their sides, `sym_` pins on the notch's line) | met |
 | scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles) | met |
 | coverage | 90% lines and branches | 100%, 100% (engine testbench) | 99.22%, 98.15% | met |
-| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone, release run) | 28 of 30, 16 of 20 | met |
-| engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 5.7 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (408d2a6); release run SIGNOFF PASS (`dfe_engine_release_2`, 740c913) | SIGNOFF PASS (740c913); no release run | top release open |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone) | 28 of 30, 16 of 20 (the top-level testbench alone; survivors not examined) | met |
+| engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 6.5 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_engine_release_3`) | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_top_release_1`) | met, release 1.0 |
 
 RTL freeze is declared at commit 3966c46. The engine outline is 1,386.24 by 1,179.36 um (die
 1.635 mm2, core 1.596 mm2); the top outline is 5,652.48 by 2,826.24 um with its north-east quarter
