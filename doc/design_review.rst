@@ -83,7 +83,8 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
        to put it there. The free-track rule counts the pads.
      - Free-track rule on each level's routed layout: 0 in the engine (``dfe_engine_signoff_3``) and 0 at
        the top (``dfe_top_signoff_2``), where the rule exempts the SRAMs inside the engines from the
-       engine's own DEF (4,288 pieces counted there before the exemption, ``dfe_top_signoff_1``).
+       engine's own DEF (4,288 pieces counted there before the exemption, ``dfe_top_signoff_1``). 0 at both
+       levels of release 1.0 (``signoff_clean_2``).
    * - 9
      - At the slow corner SRAM read data appears 5.2 to 5.4 ns after the clock (about 5.66 ns derated), which
        leaves about 1.1 ns of the period. A buffer 1 to 3 mm from the sequencer cannot be read in that time.
@@ -91,13 +92,15 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
      - Every SRAM wrapper registers DOUT in flops along the pin edge, before any selection, and every read
        latency counts the extra cycle.
      - Slow-corner slack of sign-off on the routed engine (``dfe_engine_signoff_3``) and the routed top
-       (``dfe_top_signoff_2``), every SRAM read path included: both met.
+       (``dfe_top_signoff_2``), every SRAM read path included: both met, and met again at release 1.0
+       (``signoff_clean_2``).
    * - 10
      - The nine hub SRAMs have only vertical Metal4 supply pins, and the top's grid had Metal5 only over its
        rows, so none of their 27 supply pins joins the grid.
      - medium
      - A macro grid of Metal5 straps across every hub SRAM's supply pins, joined to the TopMetal1 straps.
-     - Macro, grid and IR checks of sign-off on the top's routed layout (``dfe_top_signoff_2``): all pass.
+     - Macro, grid and IR checks of sign-off on the top's routed layout (``dfe_top_signoff_2``, and
+       ``signoff_clean_2`` at release 1.0): all pass.
    * - 11
      - Traffic runs and only ``rst_fe_n`` is asserted. If the core-side buffer logic took that reset as an
        asynchronous clear, its pointers would change at any point of the core cycle while the sequencer, not in
