@@ -20,6 +20,8 @@ module dfe_tb;
 
   // samples between a channel's newest and the start of a burst offered on it
   localparam int START_LEAD = 8;
+  localparam int SEED_RESET_FIRST = 8;
+  localparam int SEED_RESET_LAST = 35;
 
   // arrival bound: over any n consecutive clk_fe cycles at most n + 6 samples address one buffer
   localparam int BOUND_EXCESS = 6;
@@ -2173,6 +2175,94 @@ module dfe_tb;
             $sformatf("buffer word of channel %0d reads %h, not sample %0d as sent (%h)", c, data, n, expected[19:0]));
     endfunction
 
+    // Apply one update to a copy of a channel's taps, over the samples from bench serial first on
+    function ingress_model update_from(input int c, input int first, input int mu);
+      ingress_model result;
+      int u_i[TAPS];
+      int u_q[TAPS];
+      result = new();
+      result.h_i = ingress[c].h_i;
+      result.h_q = ingress[c].h_q;
+      result.count = ingress[c].count;
+      for (int k = 0; k < TAPS; k++) begin
+        u_i[k] = sample_part(c, first + k, 0);
+        u_q[k] = sample_part(c, first + k, 1);
+      end
+      result.update(u_i, u_q, mu);
+      return result;
+    endfunction
+
+    // Adapt on the varying samples of the source with no burst running. Which run of 24 idle samples an
+    // update takes depends on timing, so each channel updated once must match the rule over some run of
+    // 24 consecutive samples that it sent while adaptation was enabled.
+    task estimator_on_signal();
+      int count_before[CHANNELS];
+      int first_serial[CHANNELS];
+      int last_serial[CHANNELS];
+      int checked;
+      logic [31:0] data;
+      progress("estimator on varying idle samples");
+      select_window(SELECT_INGRESS);
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read32(REG_WINDOW | 10'({8'(16 * c + 12), 1'b0}), data);
+        count_before[c] = int'(data);
+        check(count_before[c] == ingress[c].count, $sformatf("channel %0d: update count %0d before, expected %0d", c,
+                                                       count_before[c], ingress[c].count));
+        ingress[c].count = count_before[c];
+        first_serial[c] = serial[c] - 64;
+      end
+      reg_write32(REG_CTRL, 32'h0000_000F | (1 << 4));
+      #(14000.0);
+      reg_write32(REG_CTRL, 32'h0000_000F);
+      foreach (last_serial[c])
+        last_serial[c] = serial[c];
+      wait_status(32'h10, 32'h10, 20000.0, "estimator idle after varying samples");
+
+      checked = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [63:0] words[11];
+        logic [31:0] error_word;
+        int match;
+        ingress_model updated;
+        reg_read32(REG_WINDOW | 10'({8'(16 * c + 12), 1'b0}), data);
+        if (int'(data) == count_before[c])
+          continue;
+        if (int'(data) != count_before[c] + 1) begin
+          progress($sformatf("channel %0d updated %0d times, not checked", c, int'(data) - count_before[c]));
+          load_ingress(c);
+          ingress[c].count = int'(data);
+          continue;
+        end
+        for (int w = 0; w < 11; w++)
+          mem_read64(SELECT_INGRESS, 16 * c + w, words[w]);
+        reg_read32(REG_WINDOW | 10'({8'(16 * c + 13), 1'b0}), error_word);
+        match = -1;
+        for (int s = first_serial[c]; s + TAPS <= last_serial[c] && match < 0; s++) begin
+          logic [63:0] expected;
+          bit same;
+          updated = update_from(c, s, 0);
+          expected = updated.word(13);
+          same = error_word === expected[31:0];
+          for (int w = 0; w < 11 && same; w++)
+            same = words[w] === updated.word(w);
+          if (same)
+            match = s;
+        end
+        check(match >= 0, $sformatf("channel %0d: update (error word %h, tap word 0 %h) matches no run of 24 samples", c,
+                                    error_word, words[0]));
+        if (match >= 0) begin
+          progress($sformatf("channel %0d: update matches the run from sample %0d", c, match - base[c]));
+          ingress[c] = update_from(c, match, 0);
+          checked++;
+        end
+        else begin
+          load_ingress(c);
+          ingress[c].count = int'(data);
+        end
+      end
+      check(checked >= 2, $sformatf("only %0d channels updated once on varying samples", checked));
+    endtask
+
     // Test: register window, context access and the estimator
     task test_registers();
       logic [31:0] data;
@@ -2438,6 +2528,7 @@ module dfe_tb;
                                                        c, int'(data), ingress[c].count));
       end
       drain(500.0, 50000.0);
+      estimator_on_signal();
 
       // write channel 13's taps and seed a burst from them
       progress("ingress tap write");
@@ -2569,6 +2660,66 @@ module dfe_tb;
       check_counters("reset_fe");
     endtask
 
+    // Wait until the position of a channel is known and return it
+    task known_position(input int c, output int position);
+      logic [31:0] data;
+      real start_time;
+      start_time = $realtime;
+      forever begin
+        reg_read32(REG_POSITION + 10'(c), data);
+        if (data[16] || $realtime - start_time > 10000.0)
+          break;
+        #(300.0);
+      end
+      check(data[16] == 1'b1, $sformatf("channel %0d: position unknown after 10 us", c));
+      position = int'(data[15:0]);
+    endtask
+
+    // A seeded descriptor that starts at the channel's position opens at once, so its seed is read within a
+    // fixed number of cycles of the transfer. rst_core_n falls once at each of those cycles, and a seeded burst
+    // of the same channel must then run from the taps that the reset writes.
+    task seed_read_resets();
+      int c;
+      c = 6;
+      progress("rst_core_n at each cycle of a seed read");
+      for (int i = SEED_RESET_FIRST; i <= SEED_RESET_LAST; i++) begin
+        burst_t held;
+        burst_t after;
+        int position;
+        real start_time;
+        wait_status(32'h10, 32'h10, 5000.0, "estimator initialisation");
+        reg_write32(REG_CTRL, 32'h0000_000F);
+        known_position(c, position);
+
+        // hold the channel's samples so that its position stays at the start
+        channel_hold[c] = 1'b1;
+        #(200.0);
+        known_position(c, position);
+        held = new_burst(c, 2, N_MIN, 1'b1, base[c] + position, ACCEPT);
+        dsc_queue.push_back(held);
+        while (!held.sent)
+          @(posedge clk_core);
+        repeat (i)
+          @(posedge clk_core);
+        #(0.9);
+        pulse_resets(1'b1, 1'b0, 1'b0);
+        core_reset_effects();
+        next_due[c] = 10 * (fe_cycle[0] + 1);
+        channel_hold[c] = 1'b0;
+
+        wait_status(32'h10, 32'h10, 5000.0, "estimator initialisation");
+        reg_write32(REG_CTRL, 32'h0000_000F);
+        offer(c, 2, N_MIN, 1'b1, 0, after);
+        start_time = $realtime;
+        while (!after.done && $realtime - start_time < 20000.0)
+          #(50.0);
+        check(after.done, $sformatf("seeded burst after rst_core_n at cycle %0d of a seed read did not complete", i));
+        if (!after.done)
+          break;
+      end
+      drain(500.0, 50000.0);
+    endtask
+
     // Test: rst_core_n alone
     task test_reset_core();
       burst_t first;
@@ -2625,6 +2776,7 @@ module dfe_tb;
                         i, acknowledged));
       end
       reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after rst_core_n in a transfer");
+      seed_read_resets();
       reg_write32(REG_CTRL, 32'h0000_000F);
       clean_bursts(1, N_MIN, 12);
       drain(500.0, 50000.0);
@@ -3096,7 +3248,7 @@ module dfe_tb;
         proc.test_reset_fe();
       end
       "reset_core": begin
-        run.watchdog_ns = 200000.0;
+        run.watchdog_ns = 400000.0;
         proc.test_reset_core();
       end
       "reset_reg": begin
