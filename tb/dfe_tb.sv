@@ -1203,11 +1203,13 @@ module dfe_tb;
     // Front-end reset seen from the sample side: ignored traffic, then every count restarts at zero. With
     // probe, channels 0 and 1 offer a sample to the first clk_fe edge after the release, which must be
     // ignored, and channels 2 and 3 to the third edge, where counting restarts at 0.
-    task fe_reset(input bit core, input bit reg_domain, input bit probe);
+    task fe_reset(input bit core, input bit reg_domain, input bit probe, input bit now = 1'b0);
       run.fe_junk = 1'b1;
       mark_disturbed(-1);
-      @(posedge clk_fe);
-      #(1.7);
+      if (!now) begin
+        @(posedge clk_fe);
+        #(1.7);
+      end
       pulse_resets(core, 1'b1, reg_domain);
       run.fe_junk = 1'b0;
       run.fe_quiet = 1'b1;
@@ -2629,6 +2631,43 @@ module dfe_tb;
       progress("short bursts done");
     endtask
 
+    // A buffer word read through the register window while rst_fe_n falls returns the word stored at that
+    // address or, once the reset has reached the buffers, 0. The reset falls once at each clk_core cycle of
+    // the transfer, and the read before it takes another word of the same buffer.
+    task buffer_read_resets();
+      int cycles;
+      measure_transfer(cycles);
+      progress("rst_fe_n at each cycle of a buffer read");
+      fe_reset(1'b0, 1'b0, 1'b0);
+      for (int i = 0; i < cycles + 8; i++) begin
+        logic [31:0] data;
+        logic [31:0] expected;
+        logic [23:0] sample;
+        while (serial[14] - base[14] < 8)
+          #(100.0);
+        select_window(7);
+        reg_read32(REG_WINDOW | 10'({8'd6, 1'b0}), data);
+        check_buffer_word(14, data);
+
+        // word 3 of channel 14 holds the sample of count 2, after the marker that follows the flush
+        sample = lane_word(14, base[14] + 2);
+        expected = {1'b0, 11'd2, sample[19:0]};
+        fork
+          reg_read32(REG_WINDOW | 10'({8'd3, 1'b0}), data);
+          begin
+            @(negedge clk_reg);
+            repeat (i)
+              @(posedge clk_core);
+            #(0.9);
+            fe_reset(1'b0, 1'b0, 1'b0, 1'b1);
+          end
+        join
+        check(data === 32'd0 || data === expected,
+              $sformatf("buffer 7 word 3 reads %h when rst_fe_n fell at cycle %0d of the read, expected %h or 0", data,
+                        i, expected));
+      end
+    endtask
+
     // Test: rst_fe_n alone
     task test_reset_fe();
       bring_up();
@@ -2655,6 +2694,7 @@ module dfe_tb;
         fe_reset(1'b0, 1'b0, 1'b0);
         short_bursts();
       end
+      buffer_read_resets();
       check(run.unchecked == 0, "symbols on unknown contexts");
       check_no_drops("reset_fe");
       check_counters("reset_fe");
