@@ -87,8 +87,9 @@ module burst_buffer (
     end
   end
 
-  // Read side, clk_core
-  assign read_enable = read_valid && core_run;
+  // Read side, clk_core. A read that the sequencer issued before the buffers
+  // stopped still takes place, because the sequencer answers it with the word read.
+  assign read_enable = read_valid;
 
   // The sequencer steps each release pointer by at most one word a cycle, so
   // its Gray copy changes one bit at a time
