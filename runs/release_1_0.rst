@@ -74,7 +74,7 @@ Open items
 ----------
 
 Each item below is open in release 1.0, with its figure and cause. None is on ``signoff/pending``, which is
-empty, because none fails a sign-off check.
+empty, because none fails a sign-off check of release 1.0. The first was found after the release runs.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,13 @@ empty, because none fails a sign-off check.
 
    * - Item
      - Figure and cause
+   * - A register read of a burst buffer at ``rst_fe_n`` returns a wrong word
+     - Found after the release runs by a new step of the top-level testbench (``buffer_read_reset_1``). If
+       ``rst_fe_n`` stops the buffers in the cycle after the sequencer issues a register read of a buffer word,
+       the read returns the previous word read from that buffer, where the interface specification allows
+       the stored word or 0. Only such register reads during a front-end reset are affected. The RTL is
+       corrected at f9971dc, after the release; that correction has passed the testbench, coverage and
+       mutants, but has not been laid out or signed off.
    * - The kit's extra DRC rules on the top
      - A whole run and a release of the top leave them out (``decks.extra_rules = false``, and a release of
        over 10,000 cells leaves them out anyway). ``make drc-extra LEVEL=dfe_top`` runs them on the same GDS
@@ -100,7 +107,9 @@ empty, because none fails a sign-off check.
        (``handoff_views_3``).
    * - Six surviving mutants of the top
      - 1, 26, 99, 101, 107 and 109 of the default draw survive the top-level testbench (``dfe_top_release_1``).
-       The bars are met (28 of 30, 16 of 20), but the survivors have not been examined at the release.
+       The bars are met (28 of 30, 16 of 20). After the release, a new check catches 99, four are argued
+       from the RTL to be invisible at the ports, and 1 shows only the fault above (tb/README.rst, section
+       Mutants of the top that survive).
    * - Buffer budget on paper
      - The derived worst interval takes 94.5 of a channel's 94 free words, because the engine's gap at a
        change of slice is 28 idle cycles, not the 12 that the budget assumes (doc/plan.rst, Buffer budget).

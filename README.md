@@ -17,8 +17,13 @@ RTL to GDS in a clean checkout of ccf1a41 with an empty build folder (run `signo
 of both levels then passed at the same commit (`dfe_engine_release_3`, `dfe_top_release_1`), each judged by
 its own testbench alone and matching the recorded figures. `signoff/pending` is empty. Not signed off: the
 kit's extra DRC rules on the top, which a release and the top's whole run leave out (see the DRC row), and
-the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top and six
-unexamined surviving mutants of the top.
+the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top.
+
+Release 1.0 has one known fault, found after its release runs by a new testbench step: a register read of a
+burst buffer word that `rst_fe_n` interrupts can return the previous word read (`runs/buffer_read_reset_1.rst`).
+The RTL is corrected at f9971dc, so the RTL at the head of the repository is newer than release 1.0. The
+correction passes the testbench, coverage and mutants, but it has not been laid out or signed off, and the
+table below is that of release 1.0.
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_2`
 (`runs/signoff_clean_2.rst`) at ccf1a41. Figures of the hand-off views come from `handoff_views_3`
@@ -50,7 +55,7 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | routed floorplan targets (project check) | pass | pass | pass (250 pins on their sides, `sym_` pins on the notch's line) | met |
 | scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles) | met |
 | coverage | 90% lines and branches | 100%, 100% (engine testbench) | 99.22%, 98.15% | met |
-| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone) | 28 of 30, 16 of 20 (the top-level testbench alone; survivors not examined) | met |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone) | 28 of 30, 16 of 20 (the top-level testbench alone; 28 of 30 and 17 of 20 after the fault's correction, see `tb/README.rst`) | met |
 | engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 6.5 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_engine_release_3`) | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_top_release_1`) | met, release 1.0 |
 
