@@ -297,6 +297,10 @@ the interface specification, section Resets, gives what each does and how soon a
 works again. Release a reset at least 1 ns away from an edge of its clock if you need the edge count to be
 exact. Hold ``test_mode`` at 0 in normal operation.
 
+Release 1.0 has one known fault here. A register read of a burst buffer word that ``rst_fe_n`` interrupts can
+return the previous word read from that buffer, where the interface specification gives the stored word or
+0. Discard buffer words read while ``rst_fe_n`` falls. The RTL after release 1.0 corrects it.
+
 
 Scan
 ====
