@@ -71,6 +71,22 @@ proc reconnect {iterm net} {
     $iterm connect $net
 }
 
+# Is this flop the first stage of a synchronizer: its data crosses from another clock or a tie,
+# and it feeds exactly one flop of its own clock? A register that takes data across a handshake
+# also has data from another clock, but it feeds more than one load, and it may end a piece.
+proc synchronizer_stage {inst} {
+    if {![synchronizer_first_stage $inst]} {
+        return 0
+    }
+    set loads [output_loads $inst]
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set load_clock [[lindex $loads 0] findITerm CLK]
+    return [expr {[is_scan_flop [[lindex $loads 0] getMaster]] && $load_clock ne "NULL" \
+        && [clock_root [$load_clock getNet]] eq [clock_root [[$inst findITerm CLK] getNet]]}]
+}
+
 # Stitch the top's chains
 # Chain i runs through the top's own flops, clock domain by domain in the order of domains, then
 # through chain i of each engine in turn, and ends on scan_out[i]. Each domain's flops are split into
@@ -114,7 +130,7 @@ proc stitch_top_chains {chains band domains engines} {
             # an engine's scan input: swap it with the last flop before it that is none
             set last [expr {[llength $order] - 1}]
             set swap $last
-            while {$swap >= 0 && [synchronizer_first_stage [lindex $order $swap]]} {
+            while {$swap >= 0 && [synchronizer_stage [lindex $order $swap]]} {
                 incr swap -1
             }
             if {$swap < 0} {
