@@ -48,3 +48,4 @@ dfe_engine_release_3,dfe_engine,ccf1a41,release,4,0.000,,0.073,,0,693431,38117,r
 dfe_top_release_1,dfe_top,ccf1a41,release,4,0.222,,0.009,,0,1367276,43096,release run SIGNOFF PASS (31 passed) in the build folder of signoff_clean_2; top-level testbench alone: mutants 28 of 30 and 16 of 20; record 16 of 16
 buffer_read_reset_1,dfe_top,c49889e,signoff-only,4,,,,,,,,--only design bench: reset_fe fails on the release 1.0 RTL (a buffer read issued as rst_fe_n stops the buffers returns the previous word)
 buffer_read_reset_1_fix,dfe_top,f9971dc,signoff-only,4,,,,,,,,--only design bench coverage mutants after the RTL fix: 12 runs pass; lines 99.22% branches 98.15%; mutants 28 of 30 and 17 of 20; not laid out
+dfe_top_fix_1,dfe_top,d3927e3,signoff,4,0.270,,0.051,,0,1371917,42992,top rebuilt with the buffer read fix and the scan stitching change: 30 passed; FAIL on levels only (engine report stale, its extra bench reads the changed top RTL); every project check passes
