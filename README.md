@@ -22,8 +22,10 @@ the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.00
 Release 1.0 has one known fault, found after its release runs by a new testbench step: a register read of a
 burst buffer word that `rst_fe_n` interrupts can return the previous word read (`runs/buffer_read_reset_1.rst`).
 The RTL is corrected at f9971dc, so the RTL at the head of the repository is newer than release 1.0. The
-correction passes the testbench, coverage and mutants, but it has not been laid out or signed off, and the
-table below is that of release 1.0.
+top rebuilt with it (`runs/dfe_top_fix_1.rst`, d3927e3) passes 30 sign-off checks and every project check,
+with hold +0.051 ns and setup +0.270 ns, but is not signed off: sign-off fails `levels` until the engine's
+whole run is repeated, since the engine's extra bench reads the top's RTL. The table below is that of
+release 1.0.
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_2`
 (`runs/signoff_clean_2.rst`) at ccf1a41. Figures of the hand-off views come from `handoff_views_3`
