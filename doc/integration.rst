@@ -318,8 +318,8 @@ What was not run
 
 These hand-off views come from the layouts of run ``signoff_clean_2`` at ccf1a41, release 1.0, which gave
 SIGNOFF PASS at both levels, and whose release runs passed too (``dfe_engine_release_3``,
-``dfe_top_release_1``). The kit's extra DRC rules ran on the engine in that run. On the top they run apart
-from sign-off (``make drc-extra LEVEL=dfe_top``), and ``runs/release_1_0.rst`` gives their state. The abstract of the top has been read by OpenROAD's LEF reader and checked
+``dfe_top_release_1``). The kit's extra DRC rules ran on the engine in that run. On the top they ran apart
+from sign-off on the same GDS (``make drc-extra LEVEL=dfe_top``, run ``drc_extra_top_1``) and passed. The abstract of the top has been read by OpenROAD's LEF reader and checked
 against its layout, but no chip-level placement or routing has used it. The top was not placed, routed or
 signed off again with the engine's hand-off models, and the typical corner of those models was not compared
 with flat timing. The top's hold margin is +0.009 ns at the slow corner (a scan connection into the

@@ -25,7 +25,8 @@ Run                             Verdict line
 Project checks
 --------------
 
-Every project check passed in ``signoff_clean_2``:
+Every project check passed in ``signoff_clean_2``, and the kit's extra DRC rules passed on the top in a
+run of their own:
 
 ======================================  ==========================  ==========================================
 Check                                   Engine                      Top
@@ -40,6 +41,7 @@ free Metal4 tracks rule                 0                           0
 routed floorplan targets                pass                        pass, 250 pins on their sides
 scan shift                              8 chains of 678 flops       8 chains, 4,502 to 4,505 shift cycles
 four-state after reset                  -                           10,520 samples, 0 unknown
+the kit's extra DRC rules               pass (``signoff_clean_2``)  pass (``drc_extra_top_1``, 862 rules)
 hand-off views (``handoff_views_3``)    abstract 0 violations;      abstract 0 violations; notch, ``sym_``
                                         timing model at most        pins and TopMetal2 free
                                         6.5 ps optimistic
@@ -89,10 +91,6 @@ empty, because none fails a sign-off check of release 1.0. The first was found a
        the stored word or 0. Only such register reads during a front-end reset are affected. The RTL is
        corrected at f9971dc, after the release; that correction has passed the testbench, coverage and
        mutants, but has not been laid out or signed off.
-   * - The kit's extra DRC rules on the top
-     - A whole run and a release of the top leave them out (``decks.extra_rules = false``, and a release of
-       over 10,000 cells leaves them out anyway). ``make drc-extra LEVEL=dfe_top`` runs them on the same GDS
-       (run ``drc_extra_top_1``). They passed on the engine in ``signoff_clean_2``.
    * - Thin hold margin at the top
      - +0.009 ns at the slow corner, beyond the 50 ps hold uncertainty, in both modes and in sign-off and flat
        timing alike. The path is a scan connection with no gate in it, ``u_reg_bank.command_addr[7]/Q`` to

@@ -50,3 +50,4 @@ buffer_read_reset_1,dfe_top,c49889e,signoff-only,4,,,,,,,,--only design bench: r
 buffer_read_reset_1_fix,dfe_top,f9971dc,signoff-only,4,,,,,,,,--only design bench coverage mutants after the RTL fix: 12 runs pass; lines 99.22% branches 98.15%; mutants 28 of 30 and 17 of 20; not laid out
 dfe_top_fix_1,dfe_top,d3927e3,signoff,4,0.270,,0.051,,0,1371917,42992,top rebuilt with the buffer read fix and the scan stitching change: 30 passed; FAIL on levels only (engine report stale, its extra bench reads the changed top RTL); every project check passes
 ci_4,,d3927e3,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 691 s
+drc_extra_top_1,dfe_top,ccf1a41,signoff-only,4,,,,,0,,,the kit's extra DRC rules on the release 1.0 top GDS: pass (862 rules) in 8385 s

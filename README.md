@@ -15,9 +15,9 @@ Release 1.0 is commit ccf1a41 (`runs/release_1_0.rst`).
 Both levels give SIGNOFF PASS with every project check passing, from one `make signoff` that built them from
 RTL to GDS in a clean checkout of ccf1a41 with an empty build folder (run `signoff_clean_2`). The release runs
 of both levels then passed at the same commit (`dfe_engine_release_3`, `dfe_top_release_1`), each judged by
-its own testbench alone and matching the recorded figures. `signoff/pending` is empty. Not signed off: the
-kit's extra DRC rules on the top, which a release and the top's whole run leave out (see the DRC row), and
-the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top.
+its own testbench alone and matching the recorded figures. `signoff/pending` is empty. The kit's extra DRC rules,
+which a release and the top's whole run leave out, passed on the same top GDS (`drc_extra_top_1`). Not
+signed off: the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top.
 
 Release 1.0 has one known fault, found after its release runs by a new testbench step: a register read of a
 burst buffer word that `rst_fe_n` interrupts can return the previous word read (`runs/buffer_read_reset_1.rst`).
@@ -49,7 +49,7 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.971 ns slow, 1.221 ns fast | met |
 | core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.457 ns slow, 0.171 ns fast | met |
 | neighbouring engines (project check) | <= 40 um | - | 34.56 um (engines 0 and 1, 2 and 3) | met |
-| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules are running in `drc_extra_top_1`) | met, extra rules open |
+| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules pass in `drc_extra_top_1`, 862 rules) | met |
 | LVS | clean | pass | pass (12 of 12) | met |
 | clock layers rule (project check) | 0 | 0 | 0 | met |
 | padding rule (project check) | 0 | 0 | 0 | met |
