@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 of Segura-DFE is the design at commit ccf1a41. Its layouts are those of run ``signoff_clean_2``:
 one ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of ccf1a41 into an empty build
 folder, which built both levels from RTL to GDS and signed them off. The release runs then ran in the same
-build folder, at the same commit. The commits after ccf1a41 add records and notes only; no file that a build
-stage reads has changed.
+build folder, at the same commit. To rebuild release 1.0, check out ccf1a41: the commits after it add records and notes and then
+change the top's RTL and scan stitching (see the first open item).
 
 Verdicts
 --------
