@@ -190,9 +190,11 @@ $(B)/equiv/result.txt: $(B)/place/place.odb $(B)/synth/synth.v $(RTL) $(EQUIV_JO
 # sign-off; every run writes into its own folder under the build folder
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_FLAGS ?=
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BUILD) $(SIGNOFF_FLAGS)
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_BUILD) $(SIGNOFF_TIMING) $(SIGNOFF_FLAGS)
 # a configuration with a [vars] entry build reads the layout from this build folder
 SIGNOFF_BUILD = $(if $(shell grep -s '^build *=' $(SIGNOFF_CONFIG)),-D build=$(BUILD))
+# and one with an entry engine_timing the engine's timing models that the layout read
+SIGNOFF_TIMING = $(if $(shell grep -s '^engine_timing *=' $(SIGNOFF_CONFIG)),-D engine_timing=$(ENGINE_TIMING))
 SHORT := $(LEVEL:dfe_%=%)
 
 # Early sign-off on the placed DEF, or on the synthesized netlist with EARLY_FROM=synth
@@ -203,7 +205,8 @@ early: $(if $(filter synth,$(EARLY_FROM)),$(B)/synth/synth.v,$(B)/place/place.od
 	$(SIGNOFF) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early_$(SHORT)
 
 # The whole sign-off: every level from its finished layout and GDS, the engine
-# first, since the top reads the engine's views and report from its default folder.
+# first, since the top reads the engine's views and report from its default folder,
+# and its timing models from the engine's sign-off parasitics (make handoff-models).
 # Each level runs the command, then the project's own checks on its outputs, and
 # carries on past a failure so that every miss is reported.
 SIGNOFF_LEVELS := dfe_engine dfe_top
@@ -216,6 +219,7 @@ signoff:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	  if [ $$level = dfe_engine ]; then $(MAKE) --no-print-directory handoff-models || exit 1; fi; \
 	done; \
 	exit $$status
 
@@ -381,9 +385,11 @@ ci-engine: ci-level-dfe_engine
 ci-early: ci-early-engine ci-early-top
 ci-early-engine:
 	+$(MAKE) LEVEL=dfe_engine early
+# The engine's sign-off models need its whole sign-off, so the top's early check here
+# reads the views stage's own models
 ci-early-top:
 	+$(MAKE) LEVEL=dfe_engine views
-	+$(MAKE) LEVEL=dfe_top EARLY_FROM=synth early
+	+$(MAKE) LEVEL=dfe_top EARLY_FROM=synth ENGINE_TIMING=$(BUILD)/dfe_engine/views early
 
 ci-floorplan:
 	+$(MAKE) LEVEL=dfe_engine floorplan-targets

@@ -21,15 +21,15 @@ handoff:
 	for level in dfe_engine dfe_top; do \
 	  $(MAKE) --no-print-directory LEVEL=$$level finish views || exit 1; \
 	  $(MAKE) --no-print-directory -k LEVEL=$$level rules || status=1; \
+	  if [ $$level = dfe_engine ]; then $(MAKE) --no-print-directory LEVEL=dfe_engine handoff-models || exit 1; fi; \
 	done; \
-	$(MAKE) --no-print-directory LEVEL=dfe_engine handoff-models || exit 1; \
 	scripts/handoff/gather.sh --build $(BUILD) --out $(HANDOFF) || exit 1; \
 	if [ $$status -ne 0 ]; then echo "== handoff: a rule report counts violations"; fi; \
 	exit $$status
 
 # The engine's timing models for the integrator are written again on the parasitics
-# of its whole sign-off run, one session for each corner. The flow's own views,
-# which the top's stages read and hash, stay as the views stage wrote them.
+# of its whole sign-off run, one session for each corner. The top's stages and its
+# sign-off read these models; the flow's own views stay as the views stage wrote them.
 MODEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 MODEL_SPEFS = $(foreach c,$(MODEL_CORNERS),$(SIGNOFF_OUT)/parasitics/$(c).spef)
 MODEL_REPORT = $(SIGNOFF_OUT)/report.json

@@ -20,11 +20,17 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The engine's timing models are those written on its own sign-off parasitics (make handoff-models),
+# which the top's layout reads too. The early check in CI, which runs before any engine sign-off,
+# takes the views stage's models instead (-D engine_timing=build/dfe_engine/views).
+[vars]
+engine_timing = "build/dfe_engine/handoff_models"
+
 [[macro]]
 name = "dfe_engine"
 lef = "build/dfe_engine/views/dfe_engine.lef"
 gds = "build/dfe_engine/finish/finish.gds"
-lib = { slow = "build/dfe_engine/views/dfe_engine_slow_1p08V_125C.lib", typical = "build/dfe_engine/views/dfe_engine_typ_1p20V_25C.lib", fast = "build/dfe_engine/views/dfe_engine_fast_1p32V_m40C.lib" }
+lib = { slow = "$engine_timing/dfe_engine_slow_1p08V_125C.lib", typical = "$engine_timing/dfe_engine_typ_1p20V_25C.lib", fast = "$engine_timing/dfe_engine_fast_1p32V_m40C.lib" }
 report = "build/signoff/dfe_engine/report.json"
 
 [[mode]]

@@ -14,11 +14,17 @@ LANES_TRIAL :=
 MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # engine partition views, from the engine's own build
+# The timing models are the hand-off models, written on the parasitics of the engine's whole
+# sign-off run, so that the top is placed, repaired and signed off against the boundary timing that
+# is handed off. The views stage's own models, on the router's lighter extraction, read up to
+# 0.124 ns of slack too much at the engine's outputs. ENGINE_TIMING=$(BUILD)/dfe_engine/views
+# takes those instead, where the engine has no sign-off run yet (the early check in CI).
 ENGINE_VIEWS := $(BUILD)/dfe_engine/views
+ENGINE_TIMING ?= $(BUILD)/dfe_engine/handoff_models
 PARTITION_LEFS := $(ENGINE_VIEWS)/dfe_engine.lef
-PARTITION_LIBS_SLOW := $(ENGINE_VIEWS)/dfe_engine_slow_1p08V_125C.lib
-PARTITION_LIBS_FAST := $(ENGINE_VIEWS)/dfe_engine_fast_1p32V_m40C.lib
-PARTITION_LIBS_TYP := $(ENGINE_VIEWS)/dfe_engine_typ_1p20V_25C.lib
+PARTITION_LIBS_SLOW := $(ENGINE_TIMING)/dfe_engine_slow_1p08V_125C.lib
+PARTITION_LIBS_FAST := $(ENGINE_TIMING)/dfe_engine_fast_1p32V_m40C.lib
+PARTITION_LIBS_TYP := $(ENGINE_TIMING)/dfe_engine_typ_1p20V_25C.lib
 PARTITION_GDS := $(BUILD)/dfe_engine/finish/finish.gds
 PARTITION_DEFS := $(BUILD)/dfe_engine/finish/finish.def
 
