@@ -13,22 +13,38 @@ set block [ord::get_db_block]
 set_extraction_rules_file $::env(FLOW_RCX)
 extract_parasitics -for_timing
 
-# Time the wires as sign-off does at the slow corner
-# The rules are nominal, and sign-off takes the slow corner's capacitance as 1.12 times theirs. At
-# nominal capacitance the repair left a drive-1 gate on 153 fF of wire (+0.169 ns in the flow, -0.001 ns
-# at sign-off). The whole stage reads the heavier wires, which only the setup repair uses.
+# Time the wires as sign-off does at each corner
+# The rules are nominal, and sign-off scales their capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. At nominal capacitance the repair left a drive-1 gate on 153 fF of wire
+# (+0.169 ns in the flow, -0.001 ns at sign-off). With the slow wires at the fast corner too, the
+# flow read hold 22 ps better than the fast wires give.
 write_spef $flow_out/eco_nominal.spef
 set file [open $flow_out/eco_nominal.spef]
 set text [read $file]
 close $file
-if {![regsub -line {^\*C_UNIT 1 PF$} $text {*C_UNIT 1.12 PF} text]} {
-    error "eco: no capacitance unit of 1 PF in the extracted SPEF"
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled]} {
+        error "eco: no capacitance unit of 1 PF in the extracted SPEF"
+    }
+    set file [open $flow_out/eco_$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    foreach {mode sdc} $::env(FLOW_MODES) {
+        read_spef -corner ${mode}_$corner $flow_out/eco_$corner.spef
+    }
 }
-set file [open $flow_out/eco_slow.spef w]
-puts -nonewline $file $text
-close $file
-read_spef $flow_out/eco_slow.spef
-file delete $flow_out/eco_nominal.spef $flow_out/eco_slow.spef
+file delete $flow_out/eco_nominal.spef $flow_out/eco_slow.spef $flow_out/eco_fast.spef
+
+# Note the hold slack of each scene as routed
+proc report_hold {title} {
+    set file [open $::flow_out/hold.txt a]
+    foreach scene [sta::scenes] {
+        puts $file [format "%s %s hold %.3f" $title [$scene name] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    }
+    close $file
+}
+report_hold routed
 
 # Note each net's pins and each cell's place before the repair
 set pins_before {}
@@ -59,6 +75,16 @@ foreach {mode sdc} $::env(FLOW_MODES) {
 # The worst paths of the sequencer ran through drive-1 gates on 40 to 60 fF of routed wire, which
 # the estimates of the earlier stages had put lower, and passed sign-off by 2 ps.
 repair_timing -setup -setup_margin 0.15
+
+# Repair hold on the routed wires
+# The route stage repairs hold on the global routes, before detailed routing and before the clock
+# trunks are routed again on via stacks, which moves the clock arrivals. On one top a scan link
+# left that stage with its margin and reached sign-off with +0.009 ns.
+report_hold "after setup repair"
+repair_timing -hold -hold_margin $hold_margin
+report_hold "after hold repair"
+report_checks -path_delay min -group_path_count 5 -scenes [lmap scene [sta::scenes] {$scene name}] \
+    -format end > $flow_out/hold_ends.txt
 
 # Legalize only the new and resized cells
 # The clock cells keep their places on the via stack tracks, and the other cells their routed pins.
