@@ -295,7 +295,9 @@ the block releases each through a synchronizer in its own domain. Hold each asse
 with every clock running. They need no order: each may be asserted alone or together with the others, and
 the interface specification, section Resets, gives what each does and how soon after its release each port
 works again. Release a reset at least 1 ns away from an edge of its clock if you need the edge count to be
-exact. Hold ``test_mode`` at 0 in normal operation.
+exact. Hold ``test_mode`` at 0 in normal operation. Assert every reset after you change ``test_mode``, because the
+test bypass of each reset synchronizer can pulse its output while ``test_mode`` changes (design specification,
+section Build warnings).
 
 Release 1.0 has one known fault here. A register read of a burst buffer word that ``rst_fe_n`` interrupts can
 return the previous word read from that buffer, where the interface specification gives the stored word or

@@ -861,6 +861,31 @@ half a pin pitch, routes the trunk nets again from Metal4, and replaces the jogs
 the top").
 
 
+Timing closure
+==============
+
+The top's stages and its sign-off read the engine through the timing models written on the parasitics of
+the engine's own whole sign-off run, one corner per session (``make handoff-models``). These are the models
+handed off, and against flat timing of the top with both netlists and each level's sign-off parasitics they
+read at most 10 ps more slack than flat timing on any engine pin. The views stage also writes models, on
+the router's extraction, which has no via resistance and no corner scaling of capacitance. Those read up to
+0.124 ns more setup slack at the engine's outputs, so a top built on them repairs against the wrong boundary.
+Extracting in the views stage as sign-off does would keep the levels independent, but the flow would then
+have to follow sign-off's extraction settings by hand, and the top would still read other files than those
+handed off. ``make signoff`` therefore signs the engine off and writes its models before the top's synthesis
+starts, which puts the engine's whole sign-off, about 45 minutes, ahead of the top. CI's early check of the
+top, which runs before any engine sign-off, reads the views stage's models.
+
+The route stage repairs hold to 0.10 ns on the global routes. Detailed routing, and the clock trunks routed
+again on via stacks after it, then move wire loads and clock arrivals, and on one top a scan connection left
+that stage with its margin and reached sign-off with +0.009 ns. The top's ECO stage therefore repairs hold
+again on the extracted routed wires, to the same 0.10 ns, after its setup repair. It scales the extracted
+capacitance as sign-off does, by 1.12 at the slow corner and 0.88 at the fast one. On the same routed top the
+flow then read a worst hold slack of +0.043 ns where sign-off read +0.051 ns, while the ECO's earlier timing,
+with the slow capacitance at both corners, read +0.065 ns. The margin of 0.10 ns is ten times that difference
+of 8 ps, and leaves room for the ECO's own routing, which moves the neighbours of every rerouted net.
+
+
 Scan
 ====
 
@@ -870,6 +895,38 @@ top's own flops, then through chain i of engines 0 to 3 in turn, so the block ha
 outputs. A chain changes clock domain or enters an engine only through a lockup latch (``sg13g2_dllrq_1``). No
 chain ends on the first stage of a synchronizer. ``scan_en`` is timed in mode ``shift`` and gets a buffer
 tree.
+
+
+Build warnings
+==============
+
+A clean build leaves four warnings that point at possible hazards. None is one in ``func`` or ``shift``:
+
+* Synthesis finds that registers of ``clk_core`` which can change together meet in the asynchronous reset
+  of ``dsc_ready`` in the burst sequencer, the AND of ``rst_n`` (the core reset synchronizer's output) and
+  ``fe_guard_n`` (the output of ``u_fe_guard``, a synchronizer of ``rst_fe_n`` in ``clk_core``). An AND can
+  pulse only when one input rises while the other falls. In ``func`` each input is the last stage of a reset
+  synchronizer, which a clock edge only ever raises, and which falls only through its asynchronous reset pin.
+  The one race left is a reset pin asserted just as the other synchronizer releases, where the pulse
+  follows a clock edge and ends before the next, so ``dsc_ready`` stays cleared. In ``shift`` and capture
+  ``test_mode`` passes the reset pins straight through, and the tester holds them inactive.
+* Synthesis builds a choice in front of a clear, or in front of what it takes for a synchronizer's first
+  stage, from gates, because the glitch-free cell it wants is not in the kit. These are the test bypasses of
+  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset``,
+  ``u_burst_sequencer.u_fe_guard`` and ``u_reg_bank.u_core_ready`` at the top, ``u_reset`` in the engine),
+  ``test_mode ? rst_n : stage[1]``. Such a choice can pulse only when its select and an input change
+  together. The select is ``test_mode``, which is constant within each mode (0 in ``func``, 1 in ``shift``),
+  so neither mode sees a pulse. A change of ``test_mode`` itself can pulse every reset while the reset pins
+  are inactive, which is why the integration notes ask for the resets to be asserted after it changes.
+* Synthesis reports 327 instances of ``sg13g2_slgcp_1`` at the top and 34 in the engine, a cell on the
+  don't-use list. These are the clock gates of the wrapper ``clock_gate``, which instantiates the cell by
+  name. The list keeps synthesis from choosing the cell for other logic.
+* The clock stage of the top reports that the minimum output delay of ``scan_out[0]`` to ``scan_out[7]``
+  lies over the maximum. The stage reads the constraints again behind the built tree, and while it reads
+  ``shift.sdc``, each port's new maximum delay, which names a reference pin, meets the minimum delay of the
+  reading before the tree until the next line replaces it. A fresh reading of the same constraints behind the
+  tree gives no such warning, and the slacks that the stage reports and repairs come after the whole file is
+  read. Sign-off reads each file once.
 
 
 Engine port budgets
