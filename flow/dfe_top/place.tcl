@@ -16,6 +16,26 @@ stitch_top_chains $scan_chains $scan_band {clk_fe clk_reg clk_core} {u_engine0 u
 buffer_ports -inputs -outputs
 global_connect
 
+# Keep the nets of the signal ports as buffered
+# A later setup repair may otherwise take a port's buffer out: on one top the clock stage joined
+# rst_fe_n straight to the first stage of a synchronizer, which sign-off fails.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+}
+puts "place: $kept port nets kept as buffered"
+
 # repair slew, load and fan-out (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement
 repair_design
