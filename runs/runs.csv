@@ -51,3 +51,4 @@ buffer_read_reset_1_fix,dfe_top,f9971dc,signoff-only,4,,,,,,,,--only design benc
 dfe_top_fix_1,dfe_top,d3927e3,signoff,4,0.270,,0.051,,0,1371917,42992,top rebuilt with the buffer read fix and the scan stitching change: 30 passed; FAIL on levels only (engine report stale, its extra bench reads the changed top RTL); every project check passes
 ci_4,,d3927e3,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 691 s
 drc_extra_top_1,dfe_top,ccf1a41,signoff-only,4,,,,,0,,,the kit's extra DRC rules on the release 1.0 top GDS: pass (862 rules) in 8385 s
+dfe_top_closure_2,dfe_top,5f72105,signoff-only,4,0.257,,0.099,,0,,43255,top on the engine sign-off models with hold repaired in the ECO stage: slack and electrical pass (--only); rules 0; flat hold +0.221/+0.081 ns; insertion 3.585/1.503 ns; skew 0.401/0.215 ns
