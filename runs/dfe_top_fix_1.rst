@@ -48,8 +48,8 @@ four-state                              10,520 samples, 0 unknown               
 
 Sign-off's figures: setup +0.270 ns, hold +0.051 ns (release 1.0: +0.222 and +0.009 ns), 42,992 cells,
 utilization 55.4%, static drop 0.403%, power 192.63 mW, lines 99.22%, branches 98.15%, mutants 29 of 30 and
-17 of 20. Survivor 10 of this draw, which survived the ``--only`` run of ``buffer_read_reset_1``, was caught
-here. That run and this one differ in the simulator's random start values, and the reason for the difference
+17 of 20. Survivor 10 of this draw, which survived the ``--only`` run of ``buffer_read_reset_1``, was not
+caught here either: sign-off's own proof marked it equivalent (``mutants.csv``: ``10,all,equivalent``). That run and this one differ in the simulator's random start values, and the reason for the difference
 was not traced. The layout was placed and stitched anew, so the path that set release 1.0's +0.009 ns no longer
 exists in that form. No repair was aimed at hold margin, and the new figure comes from this placement. The kit's extra DRC rules were not run on this layout, and
 no release run was made.
