@@ -8,6 +8,33 @@ load_stage cts
 pad_large_cells
 set_propagated_clock [all_clocks]
 
+# Delay the roots of clk_fe and clk_reg to the core tree's mean arrival
+# In mode shift one tester clock drives all three trees, and its port registers must lie within 1.2 ns
+# of their mean. The core tree balances the top's registers against the engines' insertion and is
+# the latest; one top's clk_fe registers then came 1.55 ns before the mean. A chain of buffers after
+# each of the two ports brings its tree's mean arrival at the slow corner within one buffer of the
+# core tree's. In func the clocks are asynchronous, and each port budget follows its own tree.
+estimate_parasitics -placement
+set core_arrival [mean_clock_arrival clk_core func_slow]
+foreach clock {clk_fe clk_reg} {
+    set block [ord::get_db_block]
+    set added 0
+    while {$added < 40} {
+        set arrival [mean_clock_arrival $clock func_slow]
+        if {$core_arrival - $arrival < $root_delay_step} {
+            break
+        }
+        set root [[$block findBTerm $clock] getNet]
+        insert_buffer -buffer_cell $root_delay_buffer -net [$root getName] \
+            -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "route: %d root buffers on %s, mean arrival %.3f ns against the core's %.3f ns" \
+        $added $clock $arrival $core_arrival]
+}
+detailed_placement
+
 # Route signals up to TopMetal1, which alone crosses the memories upright: they close Metal2 and Metal4,
 # and the wires between the buffer channels and around the estimator memory would go round otherwise.
 # TopMetal2 belongs to the chip.

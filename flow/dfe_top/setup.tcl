@@ -34,3 +34,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.30
 set hold_margin 0.10
+
+# Buffers that delay the roots of clk_fe and clk_reg in the route stage, and the arrival step of one
+set root_delay_buffer sg13g2_buf_4
+set root_delay_step 0.10
