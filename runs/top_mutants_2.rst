@@ -121,8 +121,10 @@ with ``dfe_top`` random (two bursts deliver nothing) and passes at seed 10. With
 random it fails at seeds 1 to 6, and ``bursts``, ``workload`` and ``reset_fe`` fail at seed 1. With only the
 SRAM models, ``sync_bit`` or the clock gate cells random, ``reset_core`` passes. The cause was not traced. It
 may lie in ``sample_ingest`` or in how the testbench starts the runs other than ``reset_all`` (which waits
-for the estimator's initialisation before any traffic), and it is an open fault until it is. Sign-off runs
-every run but ``reset_all`` from all ones, so its bench and mutant checks do not meet it.
+for the estimator's initialisation before any traffic), and it is an open fault until it is. Sign-off's bench
+check gives the other runs no start option and its mutant check starts them from all ones. Its gate-level
+check runs every run from random values at seeds 1 to 3 and from all ones, and every run passes on the RTL
+at these seeds too, so none of its checks meets the fault.
 
 Before and after
 ----------------
