@@ -55,6 +55,18 @@ invariants that span several units (the estimator clears its sample count when i
 (run outside the script, with ``test_mode`` free) was proved in 24 s, so the setup of clocks, resets and boxes
 is not what stops it.
 
+The ``design`` jobs of 107 and 109 at the top and of 10 on the engine were run again with a budget of
+4,800 s, at the same time:
+
+=======  ==========  =====================  ===============================================================
+Number   Level       Job ``design``         Checker's account
+=======  ==========  =====================  ===============================================================
+107      top         no answer (exit 2)     spent at 3,798 s; registers paired by name differ in some
+                                            runs, but no run reached a port
+109      top         no answer (exit 2)     spent at 3,867 s; no run found in which the designs part
+10       engine      no answer (exit 2)     spent at 4,509 s; no run found in which the designs part
+=======  ==========  =====================  ===============================================================
+
 A second form of the job, which compares the designs only after the reset and lets each register that no reset
 sets start alike in both, was tried on 10, 26 and 109 with a budget of 1,500 s, and gave no answer either.
 
@@ -141,5 +153,6 @@ proved equivalent by this work     none                            none
 Not run
 -------
 
-No sign-off run was made, since neither the testbench nor the RTL changed. The proofs of 26, 101 and 109
-at the top, of 10 on the engine and the open-tool attempt on 107 were run once each.
+No sign-off run was made, since neither the testbench nor the RTL changed. The ``design`` jobs of 26 and 101
+were run once, with a budget of 2,400 s, and those of 107, 109 and 10 twice, the second time with 4,800 s. The
+open-tool attempt on 107 was run once.
