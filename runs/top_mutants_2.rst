@@ -61,9 +61,9 @@ The ``design`` jobs of 107 and 109 at the top and of 10 on the engine were run a
 =======  ==========  =====================  ===============================================================
 Number   Level       Job ``design``         Checker's account
 =======  ==========  =====================  ===============================================================
-107      top         no answer (exit 2)     spent at 3,798 s; registers paired by name differ in some
+107      top         no answer (exit 2)     spent at 3,798 s; no run found in which the designs part
+109      top         no answer (exit 2)     spent at 3,867 s; registers paired by name differ in some
                                             runs, but no run reached a port
-109      top         no answer (exit 2)     spent at 3,867 s; no run found in which the designs part
 10       engine      no answer (exit 2)     spent at 4,509 s; no run found in which the designs part
 =======  ==========  =====================  ===============================================================
 
