@@ -7,8 +7,29 @@ north-east notch. The block contains four placements of the hardened equalizer e
 (``u_engine0`` to ``u_engine3``). Its ports, registers and resets are specified in the interface
 specification, and its floorplan and clocking in the design specification.
 
-The design is not signed off yet (see the README). Every figure below names the run record that it comes
-from, and the figures will change with the final layout.
+These notes describe release 1.1, commit 3d236a4 (design files as at 934098f), signed off at both levels
+(``runs/release_1_1.rst``). Every figure below names the run record that it comes from.
+
+
+Changes from release 1.0
+========================
+
+* Function: a register read of a burst buffer word that ``rst_fe_n`` interrupts now returns the stored word
+  or 0, as the interface specification requires. Release 1.0 could return the previous word read
+  (``buffer_read_reset_1``).
+* Views: every view of the top is new, since the top was placed and routed again. The engine's views are
+  those of release 1.0, byte for byte for its layout and timing models. The top was now built and signed off
+  with the engine's hand-off timing models, so its own Liberty views contain the engines as those models.
+* Pins: names, edges and layers are unchanged, but the pins move along their edges (188 of the 210 pins on
+  the south and west edges, by up to 388.5 um). Take the 1.1 abstract.
+* Clocks: ``clk_core`` reaches the registers later, 3.614 ns at the slow corner and 1.513 ns at the fast
+  one through the hierarchy (release 1.0: 2.971 and 1.221 ns), so balance your tree to the new figures below.
+  ``clk_fe`` and ``clk_reg`` now pass a chain of 14 and 13 buffers after their ports, which brings their
+  trees' mean arrival to the core tree's, so that the three trees agree in mode ``shift``.
+* Power: 194.46 mW for the block at the typical corner (release 1.0: 192.61 mW). The top's own cells take
+  1.84 mW more, most of it in the clock network (14.83 against 13.29 mW), from the deeper core tree, the
+  root buffers and the hold buffers.
+* Resets: assert every reset after you change ``test_mode`` (see Resets).
 
 
 Hand-off views
@@ -101,15 +122,13 @@ The views marked as estimates rest on a timing model or on the flow's own extrac
 
 * The engine's Liberty views are timing models written on the parasitics of the engine's whole sign-off
   run, one corner at a time. Against flat timing of the top with both netlists and the sign-off
-  parasitics of each level, in both modes at the slow and fast corners, they read at most 0.0065 ns more
-  slack than flat timing on any engine pin, and at most 0.0099 ns less (run ``handoff_views_3``). Time
+  parasitics of each level, in both modes at the slow and fast corners, they read at most 0.0055 ns more
+  slack than flat timing on any engine pin, and at most 0.0084 ns less (run ``handoff_views_4``). Time
   paths into and out of the engines on the flat netlists with the SPEF of each level if you need them
   exactly.
-* The top's own layout was placed, routed and signed off with the flow's model of the engine, which is
-  written on the flow's lighter extraction and reads up to 0.124 ns more setup slack at the engine's
-  outputs and up to 0.108 ns more hold slack at its inputs than flat timing (run ``handoff_views_1``). The
-  top is therefore judged by the project's flat timing check with both netlists and the sign-off SPEF
-  of each level, not by that model. The top's Liberty views contain the engines as those flow models.
+* The top's own layout was placed, repaired and signed off with these same engine models, so the views you
+  receive are the ones the top was built and signed off with. The top's Liberty views contain the engines as
+  these models.
 * The top's SPEF comes from the flow's extraction. Sign-off extracts the top again with its own
   settings, which give larger capacitance. The engine's SPEF is the slow corner of its sign-off
   extraction.
@@ -206,12 +225,14 @@ included, the project's check reads:
 ==========  =========  ==========  ===========================
 Corner      Insertion  Skew        Run record
 ==========  =========  ==========  ===========================
-slow        2.971 ns   0.457 ns    ``signoff_clean_2``
-fast        1.221 ns   0.171 ns    ``signoff_clean_2``
+slow        3.614 ns   0.426 ns    ``signoff_clean_3``
+fast        1.513 ns   0.226 ns    ``signoff_clean_3``
 ==========  =========  ==========  ===========================
 
 The limits are 5.1 ns of insertion and 0.7 ns of skew. The insertion of ``clk_fe`` and ``clk_reg`` was not
-measured by the project's check.
+measured by the project's check. Sign-off measured the mean arrival at the port registers of each clock at the
+slow corner as 3.495 ns for ``clk_core``, 3.253 ns for ``clk_fe`` and 3.212 ns for ``clk_reg``
+(``signoff_clean_3``).
 
 
 Power
@@ -229,13 +250,13 @@ between the levels, since their drops add, and your own drop down to those vias 
 =========  ======  ========  ======================================================================
 Level      Share   Measured  Run record
 =========  ======  ========  ======================================================================
-engine     1.5%    0.137%    ``signoff_clean_2``, from the engine's TopMetal1 pins
-top        1.5%    0.403%    ``signoff_clean_2``, sources at a 200 um pitch for each net
+engine     1.5%    0.137%    ``signoff_clean_3``, from the engine's TopMetal1 pins
+top        1.5%    0.403%    ``signoff_clean_3``, sources at a 200 um pitch for each net
 =========  ======  ========  ======================================================================
 
 Sign-off gives the block's power at the typical corner, in mode ``func`` at 137 MHz, from each level's own
-testbench workload, with glitch power left out. The top's figure counts each engine at the engine's own
-sign-off figure:
+testbench workload, with glitch power left out (``signoff_clean_3``). The top's figure counts each engine at
+the engine's own sign-off figure:
 
 ==========================================  =========
 Part                                        Power
@@ -243,8 +264,8 @@ Part                                        Power
 one engine (engine testbench workload)      37.08 mW
 four engines                                148.32 mW
 nine SRAMs of the top                       2.61 mW
-the top's own cells                         41.68 mW
-whole block                                 192.61 mW
+the top's own cells                         43.53 mW
+whole block                                 194.46 mW
 ==========================================  =========
 
 The engine's figure comes from the engine testbench's workload, which switches the engine more than the
@@ -299,9 +320,13 @@ exact. Hold ``test_mode`` at 0 in normal operation. Assert every reset after you
 test bypass of each reset synchronizer can pulse its output while ``test_mode`` changes (design specification,
 section Build warnings).
 
-Release 1.0 has one known fault here. A register read of a burst buffer word that ``rst_fe_n`` interrupts can
-return the previous word read from that buffer, where the interface specification gives the stored word or
-0. Discard buffer words read while ``rst_fe_n`` falls. The RTL after release 1.0 corrects it.
+Release 1.0 has a known fault here, which release 1.1 corrects. A register read of a burst buffer word that
+``rst_fe_n`` interrupts can return the previous word read from that buffer, where the interface specification
+gives the stored word or 0. With release 1.0, discard buffer words read while ``rst_fe_n`` falls.
+
+The top-level testbench fails some runs when the design starts from certain random register values before
+its reset, although each run holds the resets for the minimum length (``top_mutants_2``). The cause is not
+traced, so it is open in release 1.1.
 
 
 Scan
@@ -312,17 +337,17 @@ The block has eight chains, ``scan_in[i]`` to ``scan_out[i]``, shifted at 25 MHz
 through 1,790 to 1,793 of the top's own flops, then through chain i of engines 0 to 3 in turn (678 flops
 each). A lockup latch (``sg13g2_dllrq_1``) separates each change of clock domain and each entry into an
 engine, so you can shift every chain as one register on the tester clock. The project's scan shift check
-returned each chain's pattern after 4,502 to 4,505 shift cycles (run ``signoff_clean_2``). The scan ports have budgets of 16 ns each way in mode ``shift``.
+returned each chain's pattern after 4,502 to 4,505 shift cycles (run ``signoff_clean_3``). The scan ports have budgets of 16 ns each way in mode ``shift``.
 
 
 What was not run
 ================
 
-These hand-off views come from the layouts of run ``signoff_clean_2`` at ccf1a41, release 1.0, which gave
-SIGNOFF PASS at both levels, and whose release runs passed too (``dfe_engine_release_3``,
-``dfe_top_release_1``). The kit's extra DRC rules ran on the engine in that run. On the top they ran apart
-from sign-off on the same GDS (``make drc-extra LEVEL=dfe_top``, run ``drc_extra_top_1``) and passed. The abstract of the top has been read by OpenROAD's LEF reader and checked
-against its layout, but no chip-level placement or routing has used it. The top was not placed, routed or
-signed off again with the engine's hand-off models, and the typical corner of those models was not compared
-with flat timing. The top's hold margin is +0.009 ns at the slow corner (a scan connection into the
-sequencer), so judge it again after any change near the hub.
+These hand-off views come from the layouts of run ``signoff_clean_3``, release 1.1, which gave SIGNOFF PASS at
+both levels, and whose release runs passed too (``dfe_engine_release_4``, ``dfe_top_release_2``). The kit's
+extra DRC rules ran on the engine in that run, and the engine's layout is that of release 1.0. On release 1.1's
+top they were started apart from sign-off and stopped unfinished, to free memory for the sign-off runs, so
+they have not been run on the top that you receive (release 1.0's top passed them, ``drc_extra_top_1``). The
+abstract of the top has been read by OpenROAD's LEF reader and checked against its layout, but no chip-level
+placement or routing has used it. The typical corner of the engine's timing models was not compared with flat
+timing.

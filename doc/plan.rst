@@ -867,7 +867,7 @@ Timing closure
 The top's stages and its sign-off read the engine through the timing models written on the parasitics of
 the engine's own whole sign-off run, one corner per session (``make handoff-models``). These are the models
 handed off, and against flat timing of the top with both netlists and each level's sign-off parasitics they
-read at most 10 ps more slack than flat timing on any engine pin. The views stage also writes models, on
+read at most 5.5 ps more slack than flat timing on any engine pin (run ``handoff_views_4``). The views stage also writes models, on
 the router's extraction, which has no via resistance and no corner scaling of capacitance. Those read up to
 0.124 ns more setup slack at the engine's outputs, so a top built on them repairs against the wrong boundary.
 Extracting in the views stage as sign-off does would keep the levels independent, but the flow would then
@@ -883,7 +883,15 @@ again on the extracted routed wires, to the same 0.10 ns, after its setup repair
 capacitance as sign-off does, by 1.12 at the slow corner and 0.88 at the fast one. On the same routed top the
 flow then read a worst hold slack of +0.043 ns where sign-off read +0.051 ns, while the ECO's earlier timing,
 with the slow capacitance at both corners, read +0.065 ns. The margin of 0.10 ns is ten times that difference
-of 8 ps, and leaves room for the ECO's own routing, which moves the neighbours of every rerouted net.
+of 8 ps, and leaves room for the ECO's own routing, which moves the neighbours of every rerouted net. On
+release 1.1's top the ECO stage took the fast corner's worst hold from +0.052 to +0.117 ns, and sign-off read
++0.109 ns (run ``signoff_clean_3``).
+
+In mode ``shift`` one tester clock drives the three trees, and sign-off holds every port register within 3% of
+the 40 ns period of their mean. The ``clk_core`` tree, which balances the top's registers against the engines'
+insertion, is the latest, so the top's route stage puts a chain of buffers after the ``clk_fe`` and
+``clk_reg`` ports until each tree's mean arrival at the slow corner is within 0.1 ns of the core tree's. In
+``func`` the three clocks are asynchronous, and each port budget counts from its own tree's mean arrival.
 
 
 Scan

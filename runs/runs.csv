@@ -52,3 +52,12 @@ dfe_top_fix_1,dfe_top,d3927e3,signoff,4,0.270,,0.051,,0,1371917,42992,top rebuil
 ci_4,,d3927e3,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 691 s
 drc_extra_top_1,dfe_top,ccf1a41,signoff-only,4,,,,,0,,,the kit's extra DRC rules on the release 1.0 top GDS: pass (862 rules) in 8385 s
 dfe_top_closure_2,dfe_top,5f72105,signoff-only,4,0.257,,0.099,,0,,43255,top on the engine sign-off models with hold repaired in the ECO stage: slack and electrical pass (--only); rules 0; flat hold +0.221/+0.081 ns; insertion 3.585/1.503 ns; skew 0.401/0.215 ns
+signoff_clean_3,dfe_engine,b1c5fd2,signoff,4,0.000,,0.073,,0,693431,38117,clean clone and empty build folder: make signoff at b1c5fd2; engine SIGNOFF PASS (29 passed) with every project check; layout identical to release 1.0
+signoff_clean_3,dfe_top,b1c5fd2,signoff,4,0.257,,0.099,,0,1409610,43242,same run: top SIGNOFF FAIL on clocks only (port skew in shift 1.549 ns against 1.2); run stopped in the project checks
+signoff_clean_3,dfe_top,934098f,signoff,4,0.417,,0.109,,0,1414434,43242,same build folder: make signoff-level at 934098f (root buffers on clk_fe and clk_reg); SIGNOFF PASS (30 passed) and every project check; shift port skew 0.255 ns; insertion 3.614/1.513 ns; skew 0.426/0.226 ns; 4253 s
+dfe_engine_release_4,dfe_engine,3d236a4,release,4,0.000,,0.073,,0,693431,38117,release run: SIGNOFF PASS (30 passed) record 15 of 15 in 986 s
+top_mutants_2,dfe_top,1572d52,proof,4,,,,,,,,equivalence runs of survivors 10 26 101 107 109: none decided (exit 2); known difference found (exit 1); design fails runs from random start seeds 10 11 14
+drc_extra_top_2,dfe_top,5f72105,signoff-only,4,,,,,,,,the kit's extra DRC rules on the top GDS f07e3c0e (also b1c5fd2's): stopped after about two hours when the layout was superseded; no result
+drc_extra_top_3,dfe_top,934098f,signoff-only,4,,,,,,,,the kit's extra DRC rules on release 1.1's top GDS: stopped after about 11 minutes to free memory beside the top's sign-off; no result
+dfe_top_release_2,dfe_top,3d236a4,release,4,0.417,,0.109,,0,1414434,43242,release run: SIGNOFF PASS (31 passed) record 16 of 16 in 2163 s; mutants 29 of 30 and 17 of 20 (10 set aside and redrawn)
+handoff_views_4,,3d236a4,handoff,4,,,,,0,,,make handoff (196 s) and handoff-check (937 s) on signoff_clean_3: 28 files; abstracts 0; engine models at most 5.5 ps optimistic against flat timing

@@ -8,58 +8,60 @@ feedback filter, a slicer and sign-error LMS adaptation. The top level (`dfe_top
 samples of every channel in eight two-port SRAMs, schedules the engines, adapts an ingress
 canceller for every channel on its idle samples, and merges the soft symbols for the FEC decoder.
 
-Release 1.0 is commit ccf1a41 (`runs/release_1_0.rst`).
+Release 1.1 is commit 3d236a4, whose design files are those of 934098f (`runs/release_1_1.rst`). Release 1.0
+(ccf1a41) is superseded.
 
-![Routed top level: the four engines, the hub in the south-west and the notch in the north-east](runs/dfe_top_routed.png)
+![Routed top level of release 1.1 (run signoff_clean_3): the four engines, the hub in the south-west and the notch in the north-east](runs/dfe_top_routed.png)
 
-Both levels give SIGNOFF PASS with every project check passing, from one `make signoff` that built them from
-RTL to GDS in a clean checkout of ccf1a41 with an empty build folder (run `signoff_clean_2`). The release runs
-of both levels then passed at the same commit (`dfe_engine_release_3`, `dfe_top_release_1`), each judged by
-its own testbench alone and matching the recorded figures. `signoff/pending` is empty. The kit's extra DRC rules,
-which a release and the top's whole run leave out, passed on the same top GDS (`drc_extra_top_1`). Not
-signed off: the open items of `runs/release_1_0.rst`, among them a hold margin of only +0.009 ns at the top.
+Both levels give SIGNOFF PASS with every project check passing (run `signoff_clean_3`), and the release runs of
+both levels passed at 3d236a4 (`dfe_engine_release_4`, `dfe_top_release_2`), each judged by its own testbench
+alone. `signoff/pending` is empty. The run was made in a fresh clone with an empty build folder, but not as a
+single `make signoff` at one commit: `make signoff` at b1c5fd2 signed the engine off and failed the top on port
+skew in mode `shift`, and the top alone was then rebuilt and signed off at 934098f in the same folder, with the
+engine's inputs unchanged. The release record says how, and what stays open, among it:
 
-Release 1.0 has one known fault, found after its release runs by a new testbench step: a register read of a
-burst buffer word that `rst_fe_n` interrupts can return the previous word read (`runs/buffer_read_reset_1.rst`).
-The RTL is corrected at f9971dc, so the RTL at the head of the repository is newer than release 1.0. The
-top rebuilt with it (`runs/dfe_top_fix_1.rst`, d3927e3) passes 30 sign-off checks and every project check,
-with hold +0.051 ns and setup +0.270 ns, but is not signed off: sign-off fails `levels` until the engine's
-whole run is repeated, since the engine's extra bench reads the top's RTL. The table below is that of
-release 1.0.
+- the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's);
+- the top-level testbench fails some runs when the design starts from certain random values before its reset
+  (`runs/top_mutants_2.rst`), with the cause not yet traced;
+- five mutants of the top survive, none of them proved equivalent (`runs/top_mutants_2.rst`).
 
-Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_2`
-(`runs/signoff_clean_2.rst`) at ccf1a41. Figures of the hand-off views come from `handoff_views_3`
-(`runs/handoff_views_3.rst`), on the same build.
+Release 1.0 has a known fault: a register read of a burst buffer word that `rst_fe_n` interrupts can return
+the previous word read (`runs/buffer_read_reset_1.rst`). Release 1.1 corrects it. To rebuild release 1.0, check
+out ccf1a41 and run `make signoff` there (`runs/release_1_0.rst`).
+
+Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_3`
+(`runs/release_1_1.rst`). Figures of the hand-off views come from `handoff_views_4`
+(`runs/handoff_views_4.rst`), on the same build.
 
 | target | limit | engine (`dfe_engine`) | top (`dfe_top`) | state |
 |---|---|---|---|---|
-| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; every other end meets) | +0.222 ns (worst end inside the sequencer) | met |
-| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.009 ns (a scan path into the sequencer, in both modes) | met, thin |
+| core clock, slow corner, setup | 7.30 ns, slack >= 0 | 0 (scan lockup latches borrow; worst flop to flop +0.380 ns) | +0.417 ns | met |
+| hold, every corner and mode | 50 ps uncertainty, slack >= 0 | +0.073 ns | +0.109 ns (fast corner, both modes) | met |
 | front-end 102.4 MHz, register port 50 MHz | met | - | slack check passes every mode and corner | met |
-| port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack, sdc and constrained checks pass | met |
-| flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latches), hold +0.009 ns slow, +0.031 ns fast; port paths left to sign-off | met |
+| port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack, sdc, clocks and constrained checks pass; port registers in mode `shift` within 0.255 ns of their mean (limit 1.2) | met |
+| flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latch ends) slow, +1.826 ns fast; hold +0.221 ns slow, +0.081 ns fast; port paths left to sign-off | met |
 | soft-symbol throughput | >= 81.5 Msym/s | - | 81.85 Msym/s (testbench workload) | met |
 | decision loop | <= 4 cycles | assertion in every run | - | met |
 | burst to burst | <= 36 idle cycles | assertion in every run | longest gap at the port 41 cycles (P + 36 + 3 allowed) | met |
-| cells | 38,000 planned (76,000 limit) / 43,000 planned (86,000) | 38,117 (37,028 logic) | 43,096 (41,399 logic) | met |
+| cells | 38,000 planned (76,000 limit) / 43,000 planned (86,000) | 38,117 (37,028 logic) | 43,242 (41,600 logic) | met |
 | die area | 1,634,877 / 15,975,266 um2 | 1,634,876 um2 | 15,975,265 um2 (the whole box; the notch is blocked) | met |
-| partition utilization | 50% | 49.3% | 55.4% | met |
+| partition utilization | 50% | 49.3% | 55.7% | met |
 | static IR drop | 1.5% per level | 0.137% | 0.403% | met |
-| power, typical corner, workload | no limit | 37.08 mW (engine testbench) | 192.61 mW (four engines at 37.08 mW included) | reported |
-| core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 2.971 ns slow, 1.221 ns fast | met |
-| core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.457 ns slow, 0.171 ns fast | met |
+| power, typical corner, workload | no limit | 37.08 mW (engine testbench) | 194.46 mW (four engines at 37.08 mW included) | reported |
+| core clock insertion through the hierarchy (project check) | <= 5.1 ns | 1.59 ns inside | 3.614 ns slow, 1.513 ns fast | met |
+| core clock skew through the hierarchy (project check) | <= 0.7 ns | 0.18 ns inside | 0.426 ns slow, 0.226 ns fast | met |
 | neighbouring engines (project check) | <= 40 um | - | 34.56 um (engines 0 and 1, 2 and 3) | met |
-| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules pass in `drc_extra_top_1`, 862 rules) | met |
+| DRC | 0 | pass (with the kit's extra rules) | pass (main rules; the kit's extra rules not run on release 1.1) | met, extra rules open at the top |
 | LVS | clean | pass | pass (12 of 12) | met |
 | clock layers rule (project check) | 0 | 0 | 0 | met |
 | padding rule (project check) | 0 | 0 | 0 | met |
 | free Metal4 tracks rule (project check) | 0 | 0 | 0 | met |
-| routed floorplan targets (project check) | pass | pass | pass (250 pins on their sides, `sym_` pins on the notch's line) | met |
-| scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles) | met |
+| routed floorplan targets (project check) | pass | pass | pass | met |
+| scan shift, four-state (project checks) | pass | scan shift pass (8 chains of 678 flops) | both pass (8 chains of 1,790 to 1,793 top flops, 4,502 to 4,505 shift cycles; 10,520 samples, 0 unknown) | met |
 | coverage | 90% lines and branches | 100%, 100% (engine testbench) | 99.22%, 98.15% | met |
-| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone) | 28 of 30, 16 of 20 (the top-level testbench alone; 28 of 30 and 17 of 20 after the fault's correction, see `tb/README.rst`) | met |
-| engine timing model against flat timing (project check) | no optimism beyond 10 ps | hand-off models at most 6.5 ps optimistic (the flow's own model, which the top's layout and sign-off read, 124 ps) | - | met for the hand-off views |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_engine_release_3`) | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_top_release_1`) | met, release 1.0 |
+| mutants | 85% and 70% | 28 of 30, 20 of 20 (the engine testbench alone) | 28 of 30, 17 of 20 (survivors 10, 26, 101, 107, 109; none proved equivalent); release run 29 of 30, 17 of 20 | met |
+| engine timing model against flat timing (project check) | no optimism beyond 10 ps | the hand-off models, which the top's layout and sign-off read, at most 5.5 ps optimistic (`handoff_views_4`) | - | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_engine_release_4`) | SIGNOFF PASS; release run SIGNOFF PASS (`dfe_top_release_2`) | met, release 1.1 |
 
 RTL freeze is declared at commit 3966c46. The engine outline is 1,386.24 by 1,179.36 um (die
 1.635 mm2, core 1.596 mm2); the top outline is 5,652.48 by 2,826.24 um with its north-east quarter
@@ -90,8 +92,8 @@ tools listed in `tools/README.rst`, and the `signoff` command, which is the proj
 |---|---|
 | `make ci` | the test command: testbench, mutants, engine flow through global placement, equivalence, early sign-off of both levels, floorplan and scan targets, check cases |
 | `make synth place LEVEL=dfe_engine` | one level through placement (each stage restarts only when its inputs' content changed) |
-| `make finish views LEVEL=dfe_engine` | clock tree, routing, finish and the hand-off views of a level |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make finish views LEVEL=dfe_engine` | clock tree, routing, finish and the hand-off views of a level (the top needs the engine's timing models first: `make signoff-level LEVEL=dfe_engine handoff-models`) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the engine is signed off and its timing models written before the top is synthesized |
 | `make drc-extra LEVEL=dfe_top` | the kit's extra DRC rules on the top's GDS, which its whole run leaves out |
 | `make handoff handoff-check` | every hand-off view of both levels in `build/handoff/` with a manifest, and the view checks (see `doc/integration.rst`); needs the engine's whole sign-off run first |
 | `tests/run_bench.sh` | every run of the top-level testbench in Verilator, with its time and verdict (the engine testbench runs in `make ci`) |
