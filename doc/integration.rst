@@ -324,9 +324,11 @@ Release 1.0 has a known fault here, which release 1.1 corrects. A register read 
 ``rst_fe_n`` interrupts can return the previous word read from that buffer, where the interface specification
 gives the stored word or 0. With release 1.0, discard buffer words read while ``rst_fe_n`` falls.
 
-The top-level testbench fails some runs when the design starts from certain random register values before
-its reset, although each run holds the resets for the minimum length (``top_mutants_2``). The cause is not
-traced, so it is open in release 1.1.
+In the RTL of release 1.1 the sample counters of ``sample_ingest`` keep their start values through a reset
+that is held from power-up, so an RTL simulation of the block that starts from random values can fail
+(``random_start_1``). The netlist's flops clear on the level of the reset, and a four-state simulation of the
+final netlists from unknown values clears them, so simulate the block at gate level, or from all ones or
+zeros, until the RTL takes the fix.
 
 
 Scan

@@ -157,13 +157,20 @@ Open items
        top's sign-off. Neither gave a result. Release 1.0's top passed them
        (``drc_extra_top_1``, 862 rules). Sign-off's main rules pass on release 1.1's top, and the engine's run
        includes the extra rules.
-   * - Testbench runs fail from some random start values
-     - Found by the examination of the top's mutants (``top_mutants_2``). From certain random register values
-       before the reset, runs of the top-level testbench other than ``reset_all`` fail, although each holds the
-       resets for the minimum length (in Verilator at seeds 10, 11 and 14, and in the four-state simulator with
-       only ``sample_ingest`` random at seeds 1 to 6). Sign-off's checks start the runs from all ones, or from
-       random values at seeds 1 to 3 at gate level, where every run passes. The cause is not traced, so it may
-       be a fault of the design's reset or of how the testbench starts its runs.
+   * - Sample counters keep their start values through a reset in the RTL
+     - Found by the examination of the top's mutants (``top_mutants_2``) and traced in ``random_start_1``.
+       From some random register values at time 0, runs of the top-level testbench other than ``reset_all``
+       fail (31 of 360 Verilator runs at seeds 1 to 30), although each holds the resets for the minimum
+       length. The per-channel sample counters of ``sample_ingest`` are cleared asynchronously, but their
+       clock gate opens only for a valid sample, and in the RTL the clear acts on the falling edge of the
+       synchronized reset. With that reset low from time 0 the counters keep their start values, and the
+       markers then carry wrong sample counts. In the netlist the cells' clear acts on the level of the
+       reset, and the four-state check of the final netlists, which starts every register unknown and holds
+       the resets, saw no unknown sample. The random start cases were not run on the netlist. The fix,
+       opening each counter's gate during the reset as the register bank's and the sequencer's counters do,
+       is ``tests/cases/random_start/fix.patch``: with it all 360 runs pass, but it is not in release 1.1.
+       Sign-off's checks start these runs from all ones, or at gate level from seeds that pass, so none of
+       them meets it.
    * - Five surviving mutants of the top, none proved
      - 10 and 26 of the default draw and 101, 107 and 109 of the control draw survive the whole run (28 of 30,
        17 of 20; the bars are 85% and 70%). The release run set 10 aside by sign-off's own rule and redrew it

@@ -61,3 +61,5 @@ drc_extra_top_2,dfe_top,5f72105,signoff-only,4,,,,,,,,the kit's extra DRC rules 
 drc_extra_top_3,dfe_top,934098f,signoff-only,4,,,,,,,,the kit's extra DRC rules on release 1.1's top GDS: stopped after about 11 minutes to free memory beside the top's sign-off; no result
 dfe_top_release_2,dfe_top,3d236a4,release,4,0.417,,0.109,,0,1414434,43242,release run: SIGNOFF PASS (31 passed) record 16 of 16 in 2163 s; mutants 29 of 30 and 17 of 20 (10 set aside and redrawn)
 handoff_views_4,,3d236a4,handoff,4,,,,,0,,,make handoff (196 s) and handoff-check (937 s) on signoff_clean_3: 28 files; abstracts 0; engine models at most 5.5 ps optimistic against flat timing
+random_start_1,dfe_top,d521996,bench,4,,,,,,,,top-level testbench from random start values: 31 of 360 Verilator runs fail at seeds 10 11 14; sample counters of sample_ingest keep power-up values through a reset held from power-up in the RTL; RTL unchanged
+random_start_1_fix,dfe_top,d521996,bench,4,,,,,,,,same runs on a copy with tests/cases/random_start/fix.patch: 360 of 360 Verilator and 72 of 72 four-state random start runs pass; not synthesized or signed off
