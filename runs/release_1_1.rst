@@ -198,3 +198,5 @@ Open items
        compared with flat timing.
 
 ``signoff/pending`` is empty, because none of these fails a sign-off check of release 1.1.
+
+CI passed from a clean clone of b9fda42, which holds these records on top of 3d236a4, in 620 s (``ci_5``).

@@ -63,3 +63,4 @@ dfe_top_release_2,dfe_top,3d236a4,release,4,0.417,,0.109,,0,1414434,43242,releas
 handoff_views_4,,3d236a4,handoff,4,,,,,0,,,make handoff (196 s) and handoff-check (937 s) on signoff_clean_3: 28 files; abstracts 0; engine models at most 5.5 ps optimistic against flat timing
 random_start_1,dfe_top,d521996,bench,4,,,,,,,,top-level testbench from random start values: 31 of 360 Verilator runs fail at seeds 10 11 14; sample counters of sample_ingest keep power-up values through a reset held from power-up in the RTL; RTL unchanged
 random_start_1_fix,dfe_top,d521996,bench,4,,,,,,,,same runs on a copy with tests/cases/random_start/fix.patch: 360 of 360 Verilator and 72 of 72 four-state random start runs pass; not synthesized or signed off
+ci_5,,b9fda42,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 620 s
