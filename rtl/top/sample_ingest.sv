@@ -282,9 +282,11 @@ module sample_ingest
     assign stored0 = lane0_store && hit0;
     assign stored1 = lane1_store && hit1;
 
+    // Open the gate during the reset too, so that a reset held from power-up
+    // clears the count
     clock_gate u_count_gate (
       .clk(clk_fe),
-      .enable(in_valid && (hit0 || hit1)),
+      .enable(!rst_n || (in_valid && (hit0 || hit1))),
       .test_mode(test_mode),
       .gated_clk(count_clk)
     );
