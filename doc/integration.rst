@@ -327,8 +327,8 @@ gives the stored word or 0. With release 1.0, discard buffer words read while ``
 In the RTL of release 1.1 the sample counters of ``sample_ingest`` keep their start values through a reset
 that is held from power-up, so an RTL simulation of the block that starts from random values can fail
 (``random_start_1``). The netlist's flops clear on the level of the reset, and a four-state simulation of the
-final netlists from unknown values clears them, so simulate the block at gate level, or from all ones or
-zeros, until the RTL takes the fix.
+final netlists from unknown values clears them, so simulate release 1.1 at gate level, or from all ones or
+zeros. The RTL after release 1.1 corrects it.
 
 
 Scan

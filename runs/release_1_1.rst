@@ -169,6 +169,8 @@ Open items
        the resets, saw no unknown sample. The random start cases were not run on the netlist. The fix,
        opening each counter's gate during the reset as the register bank's and the sequencer's counters do,
        is ``tests/cases/random_start/fix.patch``: with it all 360 runs pass, but it is not in release 1.1.
+       The RTL took it after the release (63e7360), where the nine random start cases and sign-off's bench
+       check pass; it is not laid out or signed off.
        Sign-off's checks start these runs from all ones, or at gate level from seeds that pass, so none of
        them meets it.
    * - Five surviving mutants of the top, none proved

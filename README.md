@@ -21,9 +21,10 @@ skew in mode `shift`, and the top alone was then rebuilt and signed off at 93409
 engine's inputs unchanged. The release record says how, and what stays open, among it:
 
 - the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's);
-- in the RTL the sample counters of `sample_ingest` keep their start values through a reset held from time 0,
-  so the top-level testbench fails some runs from random start values; the netlist's cells clear on the
-  reset's level, and the fix is a patch not yet in the RTL (`runs/random_start_1.rst`);
+- in release 1.1's RTL the sample counters of `sample_ingest` keep their start values through a reset held
+  from time 0, so the top-level testbench fails some runs from random start values; the netlist's cells clear
+  on the reset's level (`runs/random_start_1.rst`). The RTL is corrected at 63e7360, after the release, so the
+  RTL at the head of the repository is newer than release 1.1; that correction is not laid out or signed off;
 - five mutants of the top survive, none of them proved equivalent (`runs/top_mutants_2.rst`).
 
 Release 1.0 has a known fault: a register read of a burst buffer word that `rst_fe_n` interrupts can return
