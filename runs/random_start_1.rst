@@ -122,3 +122,23 @@ Open
 * The design description's bench list gives a random start to ``reset_all`` only, so sign-off's bench check
   does not meet this fault. Runs with ``+verilator+rand+reset+2`` at fixed seeds would let it.
 * No sign-off run was made, because neither the testbench nor the RTL changed.
+
+
+Correction in the RTL
+---------------------
+
+After release 1.1 the RTL took the change of ``fix.patch`` (63e7360). On that RTL, in the main build folder:
+
+========================================================  ==========================================
+Check                                                     Result
+========================================================  ==========================================
+``tests/cases/random_start/run.sh``, nine cases           9 of 9 pass
+``signoff run ... --only lock,design,bench``              PASS, bench 17 of 17
+``signoff run ... --only coverage,mutants``               PASS: lines 99.22%, branches 98.15%, mutants
+                                                          29 of 30 and 17 of 20 (survivors 26, 101, 107,
+                                                          109; 10 marked equivalent by sign-off's proof)
+========================================================  ==========================================
+
+The correction has not been synthesized, proved, laid out or signed off. The 360 Verilator runs at seeds 1 to
+30 were not repeated on the RTL itself, only on the patched copy above. The items under Open stay open, but
+for the first.

@@ -64,3 +64,4 @@ handoff_views_4,,3d236a4,handoff,4,,,,,0,,,make handoff (196 s) and handoff-chec
 random_start_1,dfe_top,d521996,bench,4,,,,,,,,top-level testbench from random start values: 31 of 360 Verilator runs fail at seeds 10 11 14; sample counters of sample_ingest keep power-up values through a reset held from power-up in the RTL; RTL unchanged
 random_start_1_fix,dfe_top,d521996,bench,4,,,,,,,,same runs on a copy with tests/cases/random_start/fix.patch: 360 of 360 Verilator and 72 of 72 four-state random start runs pass; not synthesized or signed off
 ci_5,,b9fda42,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 620 s
+random_start_fix_2,dfe_top,63e7360,bench,4,,,,,,,,RTL with the sample counter correction: nine random start cases pass; bench 17 of 17; coverage 99.22/98.15%; mutants 29 of 30 and 17 of 20; not laid out
