@@ -65,3 +65,4 @@ random_start_1,dfe_top,d521996,bench,4,,,,,,,,top-level testbench from random st
 random_start_1_fix,dfe_top,d521996,bench,4,,,,,,,,same runs on a copy with tests/cases/random_start/fix.patch: 360 of 360 Verilator and 72 of 72 four-state random start runs pass; not synthesized or signed off
 ci_5,,b9fda42,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 620 s
 random_start_fix_2,dfe_top,63e7360,bench,4,,,,,,,,RTL with the sample counter correction: nine random start cases pass; bench 17 of 17; coverage 99.22/98.15%; mutants 29 of 30 and 17 of 20; not laid out
+ci_6,,98551b0,ci,4,,,,,,,,clean clone with empty HOME after the sample counter correction; .ci/run passed in 692 s

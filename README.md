@@ -31,7 +31,8 @@ Release 1.0 has a known fault: a register read of a burst buffer word that `rst_
 the previous word read (`runs/buffer_read_reset_1.rst`). Release 1.1 corrects it. To rebuild release 1.0, check
 out ccf1a41 and run `make signoff` there (`runs/release_1_0.rst`).
 
-CI passed from a clean clone of b9fda42 in 620 s (`runs/ci_5.rst`).
+CI passed from a clean clone of b9fda42 in 620 s (`runs/ci_5.rst`), and from a clean clone of 98551b0, with the
+sample counter correction, in 692 s (`runs/ci_6.rst`).
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_3`
 (`runs/release_1_1.rst`). Figures of the hand-off views come from `handoff_views_4`
