@@ -36,8 +36,8 @@
       "+test=alternate",
       "+test=slices",
       "+test=budget",
-      "+test=reset_fe",
-      "+test=reset_core",
+      "+test=reset_fe +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_reg",
       "+test=reset_all +verilator+rand+reset+2"
     ]

@@ -28,7 +28,8 @@ files = ["rtl/common/sync_bit.sv", "rtl/common/sram_2p_256x32.sv", "rtl/top/*.sv
          "tb/dfe_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload", "+test=bursts", "+test=long", "+test=stall", "+test=registers", "+test=alternate",
-            "+test=slices", "+test=budget", "+test=reset_fe", "+test=reset_core", "+test=reset_reg",
+            "+test=slices", "+test=budget", "+test=reset_fe +verilator+rand+reset+2 +verilator+seed+10",
+            "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11", "+test=reset_reg",
             "+test=reset_all +verilator+rand+reset+2"]
 
 [[mode]]
