@@ -142,3 +142,43 @@ Check                                                     Result
 The correction has not been synthesized, proved, laid out or signed off. The 360 Verilator runs at seeds 1 to
 30 were not repeated on the RTL itself, only on the patched copy above. The items under Open stay open, but
 for the first.
+
+Random starts in the bench, and the other gated registers
+---------------------------------------------------------
+
+The design description now starts ``reset_fe`` and ``reset_core`` from random values at seeds 10 and 11
+(ebd5c88). Both fail at those seeds on release 1.1's RTL, run from sign-off's own build of that bench::
+
+    reset_fe, seed 10:    BENCH FAIL: at 135614.1 ns: reset_fe: rejection counter 3 reads 18, expected 0
+    reset_core, seed 11:  BENCH FAIL: at 60574.1 ns: drain: channel 0 burst at 200 of 12 symbols delivered only 0
+
+Both pass on the corrected RTL. Sign-off adds its own seed and start value after the design's plusargs at
+gate level, and the last one given wins: ``reset_core`` at seed 11 fails alone on release 1.1's RTL and passes
+when ``+verilator+seed+2`` or ``+verilator+rand+reset+0`` follows it.
+
+On the RTL of ebd5c88 the following were run:
+
+==============================================================  ===========================================
+Run                                                             Result
+==============================================================  ===========================================
+``signoff run ... --only lock,design,bench`` (top)              PASS, bench 17 of 17, 81.85 Msym/s
+``--only coverage,mutants`` (top)                               PASS: lines 99.22%, branches 98.15%, mutants
+                                                                29 of 30 and 17 of 20 (survivors 26, 101,
+                                                                107, 109)
+``--only coverage,mutants`` (engine, with the top bench extra)  PASS: lines and branches 100%, mutants 28 of
+                                                                30 and 20 of 20
+Verilator, every run at seeds 1 to 30 with                      360 of 360 pass
+``+verilator+rand+reset+2`` (sign-off's bench build)
+four-state, one module random, ``reset_core``, ``reset_fe``     36 of 36 pass
+and ``workload`` at seeds 1 to 4, for each of
+``burst_sequencer``, ``dfe_engine`` and ``engine_ctrl``
+==============================================================  ===========================================
+
+The gated registers named under Open were read again in the RTL. ``size`` and ``whole`` in
+``burst_sequencer`` are loaded at each turn of their channel before the sequencer uses them, and
+``command_word`` is loaded in the cycle that fires the engine's command. ``sym_data`` and ``mem_rdata`` in
+``dfe_engine`` are read only with ``sym_valid`` and ``mem_done``, which clear on the ungated clock, and
+``run_cmd`` in ``engine_ctrl`` is loaded before a slice starts. None of them is read before it is written after
+a reset, by that reading, and the four-state runs above, which start each of these modules from random values,
+pass. They were left as they are. The first two items under Open are closed by the correction and by this
+change of the bench.

@@ -66,3 +66,5 @@ random_start_1_fix,dfe_top,d521996,bench,4,,,,,,,,same runs on a copy with tests
 ci_5,,b9fda42,ci,4,,,,,,,,clean clone with empty HOME; .ci/run passed in 620 s
 random_start_fix_2,dfe_top,63e7360,bench,4,,,,,,,,RTL with the sample counter correction: nine random start cases pass; bench 17 of 17; coverage 99.22/98.15%; mutants 29 of 30 and 17 of 20; not laid out
 ci_6,,98551b0,ci,4,,,,,,,,clean clone with empty HOME after the sample counter correction; .ci/run passed in 692 s
+random_start_bench,dfe_top,ebd5c88,bench,4,,,,,,,,bench list starts reset_fe and reset_core from random values at seeds 10 and 11 (both fail on release 1.1 RTL); bench 17 of 17; coverage 99.22/98.15%; mutants 29 of 30 and 17 of 20; engine mutants 28 of 30 and 20 of 20
+random_start_sweep_2,dfe_top,ebd5c88,bench,4,,,,,,,,Verilator every run at seeds 1 to 30 with random start: 360 of 360 pass; four-state with burst_sequencer dfe_engine engine_ctrl random: 36 of 36 pass
