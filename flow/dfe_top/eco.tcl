@@ -274,6 +274,151 @@ for {set round 1} {$round <= 4} {incr round} {
     detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
     stack_clock_access [clock_trunk_nets] $flow_out/drc_stack.rpt TopMetal1
 }
+
+# Trunk pins that the router still reaches by a wire on Metal2 or Metal3
+proc jogging_trunk_pins {trunks} {
+    set pins {}
+    foreach net $trunks {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set ends {}
+        foreach piece [wire_pieces $wire] {
+            lassign $piece type layer x1 y1 - x2 y2
+            if {$type eq "segment" && $layer in {Metal2 Metal3}} {
+                lappend ends [list $x1 $y1] [list $x2 $y2]
+            }
+        }
+        if {![llength $ends]} {
+            continue
+        }
+        foreach iterm [trunk_pins [list $net]] {
+            set boxes [pin_boxes $iterm]
+            foreach end $ends {
+                lassign $end x y
+                if {[box_inside [list $x $y $x $y] $boxes]} {
+                    lappend pins $iterm
+                    break
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Whether a free stack track of each trunk pin of an instance stays clear of other nets'
+# Metal4 shapes over the pin
+proc stack_track_clear {inst names wires} {
+    set reach [expr {[[[ord::get_db_tech] findLayer Metal4] getWidth] / 2 + [ord::microns_to_dbu 0.21]}]
+    set margin [ord::microns_to_dbu 0.6]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $names [$net getName]]} {
+            continue
+        }
+        set boxes [pin_boxes $iterm]
+        set y1 [expr {[tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] - $margin}]
+        set y2 [expr {[tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]] + $margin}]
+        set found 0
+        foreach x [free_stack_tracks $boxes] {
+            set clear 1
+            foreach box $wires {
+                lassign $box bx1 by1 bx2 by2
+                if {$bx1 < $x + $reach && $bx2 > $x - $reach && $by1 < $y2 && $by2 > $y1} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Move each clock cell whose trunk pin still jogs below Metal4 to the nearest free place, up to
+# reach sites either way, where its pin has a stack track clear of other nets' Metal4, and
+# route its nets again, for a few rounds. Another net's Metal4 wire on the pin's only stack
+# track makes the stacking take its stack back at every try. Returns the pins left jogging.
+proc nudge_jogging_cells {padded reach report top_layer} {
+    set site [ord::microns_to_dbu 0.48]
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= 3} {incr round} {
+        set trunks [clock_trunk_nets]
+        set jogging [jogging_trunk_pins $trunks]
+        puts "clock access: round $round, [llength $jogging] trunk pins jog below Metal4:\
+            [join [lmap iterm $jogging {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
+        if {![llength $jogging]} {
+            return {}
+        }
+        set names [trunk_name_set $trunks]
+        set rows [row_cells $padded]
+        set reroute {}
+        foreach iterm $jogging {
+            set inst [$iterm getInst]
+            set wires [metal4_wires [dict create [[$iterm getNet] getName] 1]]
+            lassign [$inst getLocation] x0 y0
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            set chosen 0
+            for {set distance 1} {$distance <= $reach && !$chosen} {incr distance} {
+                foreach step [list $distance [expr {-$distance}]] {
+                    set x [expr {$x0 + $step * $site}]
+                    if {![place_clear $inst $x $rows 1]} {
+                        continue
+                    }
+                    $inst setLocation $x $y0
+                    if {[stack_score $inst $names] > 0 && [stack_track_clear $inst $names $wires]} {
+                        set chosen $step
+                        break
+                    }
+                }
+            }
+            $inst setLocation [expr {$x0 + $chosen * $site}] $y0
+            $inst setPlacementStatus $status
+            if {$chosen == 0} {
+                puts "clock access: no free place for [$inst getName] within $reach sites"
+                continue
+            }
+            set box [$inst getBBox]
+            dict lappend rows $y0 [list $inst [$box xMin] [$box xMax] 0 1]
+            puts "clock access: [$inst getName] moved by $chosen sites"
+            foreach pin [$inst getITerms] {
+                set net [$pin getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set reroute [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $reroute]} {
+            return $jogging
+        }
+        global_route -start_incremental
+        dict for {name net} $reroute {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -bottom_routing_layer Metal2 -top_routing_layer $top_layer
+        stack_clock_access [clock_trunk_nets] $report $top_layer
+    }
+    return [jogging_trunk_pins [clock_trunk_nets]]
+}
+
+# Move the clock cells whose trunk pin still jogs below Metal4
+set left [nudge_jogging_cells [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6] 12 \
+    $flow_out/drc_stack.rpt TopMetal1]
+if {[llength $left]} {
+    puts "eco: [llength $left] trunk pins still jog below Metal4, which the clock layer rule counts"
+}
+
 detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
 check_antennas -report_file $flow_out/antennas.rpt
 
