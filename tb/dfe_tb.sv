@@ -44,6 +44,12 @@ module dfe_tb;
   // sym_ready hold that the load of the sustained workload must survive without a drop (interface
   // specification, Holding sym_ready low)
   localparam real STALL_SAFE_NS = 3000.0;
+  // sym_ready hold allowed at the full nominal load (same section)
+  localparam real STALL_FULL_LOAD_NS = 1000.0;
+
+  // burst lengths of the budget_worst run
+  localparam int WORST_MIN_LENGTH = 150;
+  localparam int WORST_MAX_LENGTH = 450;
 
   // register map
   localparam logic [9:0] REG_ID = 10'h000;
@@ -343,6 +349,18 @@ module dfe_tb;
   slice_record open_slice[ENGINES];
   slice_record slices[$];
   burst_t open_slice_burst[ENGINES];
+
+  // figures of the budget_worst run, kept here so that its report can be printed from any process
+  int worst_peak_low[4];
+  int worst_peak_high[4];
+  int worst_peak_exact[4];
+  real worst_peak_ns[4];
+  int worst_drops[4];
+  real worst_hold_ns[2];
+  real worst_drop_ns;
+  real worst_settled_ns;
+  bit worst_reported;
+  bit worst_stop;
 
 
   // Bench procedures, kept in a class so that the simulator compiles each once
@@ -2092,6 +2110,308 @@ module dfe_tb;
       check_counters("budget");
     endtask
 
+    // Offer back-to-back bursts on a channel of engine 0 while traffic runs
+    task worst_traffic(input int c);
+      int shortest;
+      int longest;
+      shortest = WORST_MIN_LENGTH;
+      longest = WORST_MAX_LENGTH;
+      void'($value$plusargs("min_length=%d", shortest));
+      void'($value$plusargs("max_length=%d", longest));
+      while (run.traffic_on) begin
+        burst_t b;
+        logic [31:0] h;
+        int length;
+        h = mix(c, next_start[c], 23);
+        length = shortest + int'(h[15:0]) % (longest - shortest + 1);
+        wait_room(c);
+        if (!run.traffic_on)
+          break;
+        offer(c, c, length, !engine_model[0].known[c], 0, b);
+        if ($test$plusargs("trace"))
+          progress($sformatf("channel %0d: burst of %0d symbols at %0d, seeded %0b, %0d samples sent", c, length,
+                             b.start - base[c], b.seeded, serial[c] - base[c]));
+      end
+    endtask
+
+    // Print engine 0's slices, the longest intervals between a channel's slices, the unread samples and the
+    // drops seen so far
+    function void worst_report();
+      slice_record s0[$];
+      int histogram[64];
+      int longest;
+      int total;
+      real widest_gap;
+      worst_reported = 1'b1;
+      foreach (slices[i])
+        if (slices[i].engine == 0)
+          s0.push_back(slices[i]);
+      if (open_slice[0] != null)
+        s0.push_back(open_slice[0]);
+
+      // slice lengths, and the widest gap away from the hold
+      foreach (histogram[k])
+        histogram[k] = 0;
+      longest = 0;
+      total = 0;
+      widest_gap = 0.0;
+      foreach (s0[i]) begin
+        histogram[(s0[i].length < 63) ? s0[i].length : 63]++;
+        if (s0[i].length > longest)
+          longest = s0[i].length;
+        total += s0[i].length;
+        if (i > 0 && s0[i].first_ns > worst_settled_ns
+            && !(s0[i].first_ns > worst_hold_ns[0] && s0[i - 1].last_ns < worst_hold_ns[1] + 200.0)
+            && s0[i].gap_cycles > widest_gap)
+          widest_gap = s0[i].gap_cycles;
+      end
+      $display("RESULT engine 0: %0d slices, longest %0d symbols, mean %0.1f", s0.size(), longest,
+               real'(total) / ((s0.size() > 0) ? s0.size() : 1));
+      for (int k = 40; k < 64; k++)
+        if (histogram[k] > 0)
+          $display("  %0d slices of %0d symbols", histogram[k], k);
+      $display("RESULT widest gap between two slices away from the hold: %0.1f clk_core cycles from last to first symbol",
+               widest_gap);
+      if ($test$plusargs("trace"))
+        foreach (s0[i])
+          $display("  slice at %0.2f us: channel %0d symbols %0d to %0d of the burst at %0d, %0.0f idle cycles before it",
+                   s0[i].first_ns / 1000.0, s0[i].channel, s0[i].start, s0[i].start + s0[i].length - 1,
+                   s0[i].burst_start - base[s0[i].channel], s0[i].gap_cycles);
+
+      // A channel's command is queued within four cycles of the start of the slice before its own, so the
+      // starts of those slices give the times of its commands. Its new samples wait from one command to the
+      // next, or over two commands where the one between them only ends a burst.
+      for (int c = 0; c < 4; c++) begin
+        int own[$];
+        foreach (s0[i])
+          if (i > 0 && s0[i].channel == c && s0[i - 1].first_ns > worst_settled_ns)
+            own.push_back(i);
+        for (int span = 1; span <= 2; span++) begin
+          int best;
+          real best_ns;
+          real growth_ns;
+          string order;
+          best = -1;
+          best_ns = 0.0;
+          for (int k = span; k < own.size(); k++) begin
+            real length_ns;
+            if (span == 2 && s0[own[k - 1]].burst_start == s0[own[k]].burst_start)
+              continue;
+            if (s0[own[k] - 1].first_ns > worst_hold_ns[0] - 3000.0 && s0[own[k - span] - 1].first_ns < worst_hold_ns[1])
+              continue;
+            length_ns = s0[own[k] - 1].first_ns - s0[own[k - span] - 1].first_ns;
+            if (length_ns > best_ns) begin
+              best_ns = length_ns;
+              best = k;
+            end
+          end
+          if (best < 0)
+            continue;
+          growth_ns = s0[own[best] - 1].last_ns - s0[own[best - span] - 1].first_ns;
+          order = "";
+          for (int k = own[best - span] - 1; k <= own[best]; k++)
+            order = {order, $sformatf(" %0d:%0d", s0[k].channel, s0[k].length),
+                     (k < own[best]) ? $sformatf(" (+%0.0f)", s0[k + 1].gap_cycles) : ""};
+          if (span == 1)
+            $display("RESULT channel %0d: longest interval between two commands %0.0f clk_core cycles, before the slice at %0.2f us; unread samples grow for %0.0f cycles, %0.1f samples at the nominal rate",
+                     c, best_ns / core_period, s0[own[best]].first_ns / 1000.0, growth_ns / core_period,
+                     growth_ns / (FE_PERIOD * SPACING_NOMINAL / 10.0));
+          else
+            $display("RESULT channel %0d: longest interval over a burst end %0.0f clk_core cycles, before the slice at %0.2f us; unread samples grow for %0.0f cycles, %0.1f samples at the nominal rate less %0d taken by the burst's last slice",
+                     c, best_ns / core_period, s0[own[best]].first_ns / 1000.0, growth_ns / core_period,
+                     growth_ns / (FE_PERIOD * SPACING_NOMINAL / 10.0), 2 * s0[own[best - 1]].length);
+          $display("  slices (channel:symbols, +idle cycles before the next):%s", order);
+        end
+      end
+
+      // unread samples and drops
+      for (int c = 0; c < 4; c++)
+        $display("RESULT channel %0d: most unread samples at least %0d (at %0.2f us), at most %0d, exact reads up to %0d; budget %0d; %0d samples dropped",
+                 c, worst_peak_low[c], worst_peak_ns[c] / 1000.0, worst_peak_high[c], worst_peak_exact[c],
+                 UNREAD_BUDGET, worst_drops[c]);
+      $display("RESULT arrivals: at most %0d samples beyond one a cycle on a buffer, bound %0d", run.bound_peak,
+               BOUND_EXCESS);
+      if (worst_drop_ns > 0.0)
+        $display("RESULT drop flag first seen at %0.2f us", worst_drop_ns / 1000.0);
+      else
+        $display("RESULT no drop seen");
+    endfunction
+
+    task worst_read_drops();
+      logic [31:0] data;
+      for (int c = 0; c < 4; c++) begin
+        reg_read32(REG_DROP + 10'(c), data);
+        worst_drops[c] = int'(data[15:0]);
+      end
+    endtask
+
+    // Read the positions of channels 0 to 3 in turn and the drop flag. The count sent before the request
+    // gives a value that the unread samples certainly reached, the count at the acknowledge a bound on it.
+    // At the first drop the open bursts are marked disturbed and the figures are printed at once, because a
+    // failing run ends 5 us after its first failure.
+    task worst_watch();
+      logic [31:0] data;
+      while (!worst_stop) begin
+        for (int c = 0; c < 4; c++) begin
+          int sent_before;
+          int low;
+          int high;
+          sent_before = serial[c] - base[c];
+          reg_read32(REG_POSITION + 10'(c), data);
+          if (!data[16])
+            continue;
+          low = int'(16'(sent_before - int'(data[15:0])));
+          high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+          if (low > worst_peak_low[c]) begin
+            worst_peak_low[c] = low;
+            worst_peak_ns[c] = $realtime;
+            if (low > UNREAD_BUDGET - 6)
+              progress($sformatf("channel %0d: at least %0d samples unread", c, low));
+          end
+          if (high > worst_peak_high[c])
+            worst_peak_high[c] = high;
+          if (low == high && low > worst_peak_exact[c])
+            worst_peak_exact[c] = low;
+        end
+
+        if (worst_drop_ns == 0.0) begin
+          reg_read32(REG_STATUS, data);
+          if (data[10]) begin
+            worst_drop_ns = $realtime;
+            progress("drop flag set");
+            run.traffic_on = 1'b0;
+            for (int c = 0; c < 4; c++)
+              mark_disturbed(c);
+            worst_read_drops();
+            if (!worst_reported)
+              worst_report();
+            fail($sformatf("samples dropped at the arrival bound with sym_ready as allowed: %0d, %0d, %0d, %0d on channels 0 to 3",
+                           worst_drops[0], worst_drops[1], worst_drops[2], worst_drops[3]));
+          end
+        end
+      end
+    endtask
+
+    // Test: the longest interval between a channel's commands that the interface specification allows.
+    // Engine 0's four channels send at the nominal rate in bunches at the arrival bound, with back-to-back
+    // bursts whose tails can take up to S_MAX + S_MIN - 1 symbols. Once the slices have settled, sym_ready is
+    // held low for the time allowed at the full nominal load, which leaves every channel a backlog, so the
+    // slices grow toward S_MAX while it drains.
+    task test_budget_worst();
+      real hold_ns;
+      real observe_ns;
+      real left_ns;
+      logic [31:0] data;
+      hold_ns = STALL_FULL_LOAD_NS;
+      observe_ns = 110000.0;
+      void'($value$plusargs("hold_ns=%f", hold_ns));
+      void'($value$plusargs("observe_ns=%f", observe_ns));
+      run.watchdog_ns = observe_ns + 100000.0;
+      foreach (worst_peak_low[c]) begin
+        worst_peak_low[c] = 0;
+        worst_peak_high[c] = 0;
+        worst_peak_exact[c] = 0;
+        worst_peak_ns[c] = 0.0;
+        worst_drops[c] = 0;
+      end
+      worst_drop_ns = 0.0;
+      worst_reported = 1'b0;
+      worst_stop = 1'b0;
+      worst_settled_ns = 0.0;
+      worst_hold_ns[0] = 0.0;
+      worst_hold_ns[1] = 0.0;
+
+      // A wider sample spacing, with +uniform, runs the same bursts below the nominal load
+      bring_up();
+      for (int c = 0; c < 4; c++) begin
+        void'($value$plusargs("spacing=%d", spacing[c]));
+        channel_start(c);
+      end
+      #(1000.0);
+      last_channel_first(0, 7);
+
+      // back-to-back bursts at the arrival bound
+      progress("back-to-back bursts on engine 0's channels at the arrival bound");
+      run.bunch_on = !$test$plusargs("uniform");
+      run.traffic_on = 1'b1;
+      for (int c = 0; c < 4; c++) begin
+        automatic int channel = c;
+        next_start[c] = serial[c] + START_LEAD;
+        fork
+          worst_traffic(channel);
+        join_none
+      end
+      run.slice_watch = 1'b1;
+      worst_settled_ns = $realtime + 10000.0;
+      fork
+        begin
+          #(30000.0);
+          if (hold_ns > 0.0) begin
+            progress($sformatf("sym_ready low for %0.2f us", hold_ns / 1000.0));
+            worst_hold_ns[0] = $realtime;
+            run.sym_ready_mode = 2;
+            #(hold_ns);
+            run.sym_ready_mode = 0;
+            worst_hold_ns[1] = $realtime;
+            progress("sym_ready high again");
+          end
+        end
+      join_none
+      fork
+        worst_watch();
+      join_none
+
+      // Print the figures after the first failure of any kind, before the run ends. A symbol that differs
+      // from the model can come before the drop flag that explains it, so give the flag a poll first.
+      fork
+        while (!worst_reported) begin
+          if (run.errors > 0) begin
+            #(1500.0);
+            if (!worst_reported) begin
+              worst_read_drops();
+              worst_report();
+            end
+          end
+          #(200.0);
+        end
+      join_none
+      #(observe_ns);
+
+      // stop offering and let the bursts end at the rate their samples arrive
+      stop_traffic();
+      left_ns = 0.0;
+      for (int c = 0; c < 4; c++) begin
+        real channel_ns;
+        channel_ns = 0.0;
+        foreach (pending[c][i])
+          channel_ns += (pending[c][i].start + 2 * pending[c][i].length + 22 - serial[c]) * FE_PERIOD
+                        * spacing[c] / 10.0;
+        if (channel_ns > left_ns)
+          left_ns = channel_ns;
+      end
+      run.watchdog_ns = $realtime + left_ns + 40000.0;
+      drain(500.0, left_ns + 20000.0);
+      worst_stop = 1'b1;
+      #(2000.0);
+      if (!worst_reported) begin
+        for (int c = 0; c < 4; c++) begin
+          reg_read32(REG_DROP + 10'(c), data);
+          worst_drops[c] = int'(data[15:0]);
+        end
+        worst_report();
+      end
+      close_slices();
+      slices.delete();
+      for (int c = 0; c < 4; c++) begin
+        check(worst_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped", c, worst_drops[c]));
+        check(worst_peak_low[c] <= UNREAD_BUDGET, $sformatf("channel %0d: at least %0d samples unread, over the budget of %0d",
+                                                            c, worst_peak_low[c], UNREAD_BUDGET));
+      end
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("budget_worst");
+      check_counters("budget_worst");
+    endtask
+
     // Test: sym_ready held low to the limit, then past it
     task test_stall();
       int at_stall[CHANNELS];
@@ -3302,6 +3622,10 @@ module dfe_tb;
       "budget": begin
         run.watchdog_ns = 250000.0;
         proc.test_budget();
+      end
+      "budget_worst": begin
+        run.watchdog_ns = 250000.0;
+        proc.test_budget_worst();
       end
       "reset_all": begin
         run.watchdog_ns = 200000.0;
