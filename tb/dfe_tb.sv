@@ -2285,7 +2285,7 @@ module dfe_tb;
             worst_read_drops();
             if (!worst_reported)
               worst_report();
-            fail($sformatf("samples dropped at the arrival bound with sym_ready as allowed: %0d, %0d, %0d, %0d on channels 0 to 3",
+            fail($sformatf("samples dropped within the arrival bound: %0d, %0d, %0d, %0d on channels 0 to 3",
                            worst_drops[0], worst_drops[1], worst_drops[2], worst_drops[3]));
           end
         end
