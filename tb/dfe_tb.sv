@@ -359,6 +359,7 @@ module dfe_tb;
   real worst_hold_ns[2];
   real worst_drop_ns;
   real worst_settled_ns;
+  real worst_offered_ns;
   bit worst_reported;
   bit worst_stop;
 
@@ -2160,7 +2161,7 @@ module dfe_tb;
         if (s0[i].length > longest)
           longest = s0[i].length;
         total += s0[i].length;
-        if (i > 0 && s0[i].first_ns > worst_settled_ns
+        if (i > 0 && s0[i].first_ns > worst_settled_ns && s0[i].first_ns < worst_offered_ns
             && !(s0[i].first_ns > worst_hold_ns[0] && s0[i - 1].last_ns < worst_hold_ns[1] + 200.0)
             && s0[i].gap_cycles > widest_gap)
           widest_gap = s0[i].gap_cycles;
@@ -2170,7 +2171,7 @@ module dfe_tb;
       for (int k = 40; k < 64; k++)
         if (histogram[k] > 0)
           $display("  %0d slices of %0d symbols", histogram[k], k);
-      $display("RESULT widest gap between two slices away from the hold: %0.1f clk_core cycles from last to first symbol",
+      $display("RESULT widest gap between two slices while bursts were offered, away from the hold: %0.1f clk_core cycles from last to first symbol",
                widest_gap);
       if ($test$plusargs("trace"))
         foreach (s0[i])
@@ -2318,6 +2319,7 @@ module dfe_tb;
       worst_reported = 1'b0;
       worst_stop = 1'b0;
       worst_settled_ns = 0.0;
+      worst_offered_ns = 1.0e12;
       worst_hold_ns[0] = 0.0;
       worst_hold_ns[1] = 0.0;
 
@@ -2378,6 +2380,7 @@ module dfe_tb;
       #(observe_ns);
 
       // stop offering and let the bursts end at the rate their samples arrive
+      worst_offered_ns = $realtime;
       stop_traffic();
       left_ns = 0.0;
       for (int c = 0; c < 4; c++) begin
