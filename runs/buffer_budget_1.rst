@@ -145,8 +145,8 @@ Known miss
 ----------
 
 ``budget_worst`` fails on the design and is not listed in the design description, which sign-off's bench
-check reads. ``signoff run signoff/dfe_top.toml -j 4 --only lock,design,bench`` at 21b8117 passed 17 of 17
-bench items, so the existing runs are unchanged.
+check reads. ``signoff run signoff/dfe_top.toml -j 4 --only lock,design,bench`` at 21b8117 and at 0424f6f passed
+17 of 17 bench items (throughput 81.85 Msym/s), so the existing runs are unchanged.
 
 Open
 ----
