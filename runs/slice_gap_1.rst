@@ -141,6 +141,10 @@ lock,design,bench``, on the worktree at 15d6a45 and again with the patch applied
 only. Its eight runs passed both times. The testbench fixes 8 sample credits in its own source, so it fills
 only half of the patched FIFO. A copy with 16 credits, outside the repository, also passed all eight runs.
 
+In the four-state simulator, ``tests/run_bench_4state.sh`` passed all 12 runs on the patched copy, and
+``budget_worst`` passed there with a gap of 21 cycles and at most 66 unread samples. The simulator ran with 3
+threads instead of the 4 that the project's wrapper gives.
+
 The synthesis figures come from ``make synth LEVEL=dfe_engine THREADS=3`` on copies of the repository, with
 the SRAM's 93,181 um2 not in the cell area. The patch adds 808 cells, 165 of them registers, and 15,480 um2
 (2.7%), nearly all in the deeper FIFO. The FIFO 8 copy adds 127 cells and 2,086 um2. After synthesis (ideal
@@ -155,7 +159,7 @@ Not run
 -------
 
 * Synthesis of the top, layout, timing at the corners, equivalence and sign-off of either level.
-* Coverage, mutants, four-state runs and netlist simulation.
+* Coverage, mutants and netlist simulation, and the four-state runs on the design.
 * ``budget_worst`` on engines other than engine 0, and in any simulator but Verilator.
 * The direct only and FIFO 8 copies ran only the runs that the table gives.
 
