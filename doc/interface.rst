@@ -250,6 +250,11 @@ before the limit applies again, because slices of S_MAX symbols give an engine o
 Msym/s above that workload's need. A longer stall drops samples, which are handled as under Buffering and
 drops.
 
+Note that this release does not meet the figures for the full nominal load. With every channel of an engine
+at the nominal rate and its bursts back to back, a channel's unread samples reach 100 words with
+``sym_ready`` high, and samples are dropped at some burst ends (design specification, section Buffer budget).
+The 82 words and the 1 us hold above rest on an interval of four slices, and the measured one spans five.
+
 
 Registers
 =========

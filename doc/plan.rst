@@ -550,6 +550,17 @@ that overlapped an arriving bunch lie between 90 and 97), and no sample is dropp
 symbols do not arise at that load, so the worst interval above, 1,264 cycles with the measured gap and 94.5
 words, was not produced by the testbench.
 
+The budget does not hold at L = 4 under the full nominal load, which is a known fault of this design. The
+testbench run ``budget_worst`` (run record Buffer budget at the full nominal load) keeps two bursts queued back
+to back on each of engine 0's channels, at the nominal rate and the arrival bound. A channel's unread samples
+grow from one of its commands until the slice before its next one ends, over five slices rather than four,
+because its window streams in only then. With long bursts every channel reaches 100 unread samples. At a burst
+end whose rest was not present at the command, the next burst's samples wait two rounds, and a channel reaches
+110 to 120 unread samples and drops up to 17. The run fails on this design and is not in the design
+description. A change of the engine that overlaps the window refill and the swap with the running slice, and
+doubles the sample FIFO, brings the gap to 21 cycles and the worst figure to 71 of 94 words on a copy of the
+RTL (run record Idle gap at a change of slice). It has not been laid out.
+
 
 Ingress estimator
 =================
