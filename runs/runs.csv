@@ -68,3 +68,12 @@ random_start_fix_2,dfe_top,63e7360,bench,4,,,,,,,,RTL with the sample counter co
 ci_6,,98551b0,ci,4,,,,,,,,clean clone with empty HOME after the sample counter correction; .ci/run passed in 692 s
 random_start_bench,dfe_top,ebd5c88,bench,4,,,,,,,,bench list starts reset_fe and reset_core from random values at seeds 10 and 11 (both fail on release 1.1 RTL); bench 17 of 17; coverage 99.22/98.15%; mutants 29 of 30 and 17 of 20; engine mutants 28 of 30 and 20 of 20
 random_start_sweep_2,dfe_top,ebd5c88,bench,4,,,,,,,,Verilator every run at seeds 1 to 30 with random start: 360 of 360 pass; four-state with burst_sequencer dfe_engine engine_ctrl random: 36 of 36 pass
+signoff_clean_4,both,ebd5c88,signoff,4,0.328,,0.095,,0,,63761,clean clone make signoff --record: SIGNOFF PASS engine (29) and top (30); every project check passes but the top's clock layer rule (2 Metal3 jogs on clknet_0__00986_); figures top setup and hold slack and placed cells
+clock_jog_1,dfe_top,ebd5c88,eco,4,,,,,0,,,ECO step on the ECO database of signoff_clean_4: one clock buffer moved by 4 sites; clock layer rule 0; padding rule 0; router check 0
+buffer_budget_1,dfe_top,21b8117,bench,4,,,,,,,,budget_worst: back-to-back bursts on engine 0 at the arrival bound; 17 samples of channel 1 dropped at a burst end with 110 unread of 94; 100 unread on every channel with bursts of 2000; RTL unchanged
+buffer_budget_1_lanes5,dfe_top,21b8117,bench,5,,,,,,,,same run on a copy with tests/cases/buffer_budget/lanes5.patch: no drop; at most 62 of 92 unread (80 with bursts of 2000); design description runs 12 of 12; not synthesized or laid out
+buffer_budget_1_fifo32,dfe_top,21b8117,bench,4,,,,,,,,same run on a copy with tests/cases/buffer_budget/sample_fifo32.patch: no drop; at most 90 of 94 unread (94 with even arrivals); design description runs 12 of 12; not synthesized or laid out
+buffer_budget_bench,dfe_top,0424f6f,bench,4,,,,,,,,signoff --only lock design bench: 17 of 17 bench items; throughput 81.85 Msym/s; budget_worst not in the design description
+slice_gap_1,dfe_top,15d6a45,bench,4,,,,,,,,gap between slices 34 to 21 cycles with tests/cases/buffer_budget/gap.patch on a copy of the RTL; budget_worst passes in 8 of 8 forms (most unread 71 of 94; no drop); bench 12 of 12 in Verilator and four-state; engine bench 11 of 11 items; RTL unchanged
+slice_gap_1_synth,dfe_engine,15d6a45,synth,4,,,,,,678299,38926,trial synthesis with gap.patch; area with the SRAM; the design gives 662819 and 38118 by the same command
+slice_gap_1_fifo8_synth,dfe_engine,15d6a45,synth,4,,,,,,664905,38245,trial synthesis of gap.patch without its FIFO of 16; area with the SRAM; budget_worst fails with bursts of 2000 (100 of 94)
