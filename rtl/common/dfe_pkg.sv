@@ -88,7 +88,7 @@ package dfe_pkg;
 
   // credits
   localparam int CMD_CREDITS = 1;
-  localparam int SMP_CREDITS = 8;
+  localparam int SMP_CREDITS = 16;
   localparam int SEED_CREDITS = 4;
   localparam int SYM_CREDITS = 8;
 

@@ -60,13 +60,14 @@ module dfe_engine #(
 
   // unit connections
   logic                   cmd_take;
-  logic [3:0]             fifo_count;
+  logic [4:0]             fifo_count;
   logic [1:0]             head_next;
   logic                   smp_credit_pulse;
   logic                   win_advance;
   logic                   win_replace;
   logic                   win_flush;
   logic                   prefetch_pop;
+  logic                   prefetch_direct;
   logic                   win_flip;
   logic [2:0]             seed_count;
   logic [1:0]             seed_pop;
@@ -238,12 +239,15 @@ module dfe_engine #(
     .cmd_in_data(cmd_data_q),
     .cmd_take(cmd_take),
     .sym_credit_in(sym_credit_q),
+    .smp_arriving(smp_valid_q),
+    .smp_arriving_next(smp_next_q),
     .fifo_count(fifo_count),
     .head_next(head_next),
     .win_advance(win_advance),
     .win_replace(win_replace),
     .win_flush(win_flush),
     .prefetch_pop(prefetch_pop),
+    .prefetch_direct(prefetch_direct),
     .win_flip(win_flip),
     .seed_count(seed_count),
     .seed_pop(seed_pop),
@@ -305,6 +309,7 @@ module dfe_engine #(
     .win_replace(win_replace),
     .win_flush(win_flush),
     .prefetch_pop(prefetch_pop),
+    .prefetch_direct(prefetch_direct),
     .win_flip(win_flip),
     .lane_group(lane_group),
     .lane_sample(lane_sample),

@@ -16,12 +16,15 @@ module engine_ctrl #(
   input  logic        sym_credit_in,
 
   // sample FIFO and windows
-  input  logic [3:0]  fifo_count,
+  input  logic        smp_arriving,
+  input  logic        smp_arriving_next,
+  input  logic [4:0]  fifo_count,
   input  logic [1:0]  head_next,
   output logic        win_advance,
   output logic        win_replace,
   output logic        win_flush,
   output logic        prefetch_pop,
+  output logic        prefetch_direct,
   output logic        win_flip,
 
   // seed FIFO
@@ -156,9 +159,11 @@ module engine_ctrl #(
   // decisions of this cycle
   logic lanes_free;
   logic drained;
+  logic swap_clear;
   logic need_pair;
   logic samples_ok;
   logic run_needs_samples;
+  logic [8:0] run_samples;
   logic merge;
   logic restart;
   logic issue_real;
@@ -192,9 +197,14 @@ module engine_ctrl #(
   // when a token may enter the lanes
   assign lanes_free = !(|st_valid[P-2:0]);
   assign drained = !(|st_valid);
+
+  // A flush token's last action is its history shift, so the banks may change over while it
+  // passes the later stages, where its slicer, error and symbol strobes are masked.
+  assign swap_clear = !(|(st_valid & ~st_flush)) && !(|st_valid[ST_SHIFT:0]);
   assign need_pair = !run_first || run_replace;
-  assign samples_ok = !need_pair || (fifo_count >= 4'd2);
+  assign samples_ok = !need_pair || (fifo_count >= 5'd2);
   assign run_needs_samples = need_pair ? (run_left != 8'd0) : (run_left > 8'd1);
+  assign run_samples = !run_needs_samples ? 9'd0 : need_pair ? {run_left, 1'b0} : {run_left - 8'd1, 1'b0};
 
   // A cont joins an open run; after the run's flush it restarts on the live bank.
   assign merge = queue_valid && q_cont && run_open;
@@ -208,7 +218,7 @@ module engine_ctrl #(
   assign ctx_ready = keep || shadow_loaded;
   assign fill_target = q_first ? FIRST_FILL : RESUME_FILL;
   assign fill_done = (fill_count == fill_target);
-  assign flip = queue_valid && !q_cont && !run_open && drained && ctx_ready && fill_done;
+  assign flip = queue_valid && !q_cont && !run_open && swap_clear && ctx_ready && fill_done;
   assign cmd_take = flip || merge || restart;
 
   // window moves
@@ -216,7 +226,11 @@ module engine_ctrl #(
   assign win_replace = issue_real && run_first && run_replace;
   assign win_flush = issue_flush;
   assign win_flip = flip;
-  assign prefetch_pop = queue_valid && !q_cont && !fill_done && !run_needs_samples && (fifo_count != 4'd0);
+  assign prefetch_pop = queue_valid && !q_cont && !fill_done && !run_needs_samples && (fifo_count != 5'd0);
+
+  // An arriving sample goes straight to the prefetch window once the FIFO holds every sample that
+  // the running slice still takes, so the new window streams in while that slice runs.
+  assign prefetch_direct = smp_arriving && queue_valid && !q_cont && !fill_done && ({4'd0, fifo_count} == run_samples);
 
   // bank moves
   assign bank_swap = flip && !keep;
@@ -419,7 +433,7 @@ module engine_ctrl #(
       fill_count <= 5'd0;
     end else if (flip) begin
       fill_count <= 5'd0;
-    end else if (prefetch_pop) begin
+    end else if (prefetch_pop || prefetch_direct) begin
       fill_count <= fill_count + 5'd1;
     end
   end
@@ -539,6 +553,12 @@ module engine_ctrl #(
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (win_advance || win_replace) |-> (head_next == 2'b00))
     else $error("slice boundary inside a running slice");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (prefetch_direct && (fill_count == 5'd0)) |-> smp_arriving_next)
+    else $error("direct prefetch window does not start on a first sample");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (prefetch_direct && (fill_count != 5'd0)) |-> !smp_arriving_next)
+    else $error("slice boundary inside a direct prefetch window");
 `endif
 
   // Each decision d(n) loaded for a successor in the same run reaches z(n+1) within 4 cycles.
@@ -578,7 +598,7 @@ module engine_ctrl #(
   logic       gap_armed;
   logic       starve_now;
 
-  assign starve_now = (queue_valid && !q_cont && !fill_done && !run_needs_samples && (fifo_count == 4'd0))
+  assign starve_now = (queue_valid && !q_cont && !fill_done && !run_needs_samples && (fifo_count == 5'd0) && !prefetch_direct)
                       || (loading && load_seed && (word_count < SEED_WORDS) && !seed_word)
                       || ((run_left != 8'd0) && lanes_free && samples_ok && (sym_credits == 4'd0));
 

@@ -11,7 +11,7 @@ module sample_window #(
   input  logic                   smp_in_valid,
   input  logic                   smp_in_next,
   input  logic [19:0]            smp_in_data,
-  output logic [3:0]             fifo_count,
+  output logic [4:0]             fifo_count,
   output logic [1:0]             head_next,
   output logic                   credit_pulse,
 
@@ -20,6 +20,7 @@ module sample_window #(
   input  logic                   win_replace,
   input  logic                   win_flush,
   input  logic                   prefetch_pop,
+  input  logic                   prefetch_direct,
   input  logic                   win_flip,
 
   // lane selection
@@ -36,11 +37,11 @@ module sample_window #(
   localparam int FF_BASE = 2 * D + 2;
 
   logic [DEPTH-1:0][20:0] fifo;
-  logic [2:0]             read_ptr;
-  logic [2:0]             write_ptr;
-  logic [3:0]             count;
+  logic [3:0]             read_ptr;
+  logic [3:0]             write_ptr;
+  logic [4:0]             count;
   logic [1:0]             pops;
-  logic [3:0]             credits_due;
+  logic [4:0]             credits_due;
   logic [20:0]            head0;
   logic [20:0]            head1;
   logic [W-1:0][19:0]     active;
@@ -48,11 +49,13 @@ module sample_window #(
   logic                   prefetch_clk;
   logic                   body_clk;
   logic                   top_clk;
+  logic                   fifo_write;
 
   assign head0 = fifo[read_ptr];
-  assign head1 = fifo[read_ptr + 3'd1];
+  assign head1 = fifo[read_ptr + 4'd1];
   assign head_next = {head1[20], head0[20]};
   assign fifo_count = count;
+  assign fifo_write = smp_in_valid && !prefetch_direct;
 
   // count samples taken this cycle
   always_comb begin
@@ -70,7 +73,7 @@ module sample_window #(
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(smp_in_valid && (write_ptr == 3'(entry))),
+      .enable(fifo_write && (write_ptr == 4'(entry))),
       .test_mode(test_mode),
       .gated_clk(entry_clk)
     );
@@ -87,39 +90,40 @@ module sample_window #(
   // move pointers and count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ptr <= 3'd0;
-      write_ptr <= 3'd0;
-      count <= 4'd0;
+      read_ptr <= 4'd0;
+      write_ptr <= 4'd0;
+      count <= 5'd0;
     end else begin
-      if (smp_in_valid) begin
-        write_ptr <= write_ptr + 3'd1;
+      if (fifo_write) begin
+        write_ptr <= write_ptr + 4'd1;
       end
-      read_ptr <= read_ptr + {1'b0, pops};
-      count <= count + {3'd0, smp_in_valid} - {2'd0, pops};
+      read_ptr <= read_ptr + {2'b0, pops};
+      count <= count + {4'd0, fifo_write} - {3'd0, pops};
     end
   end
 
-  // A pair pop frees two entries, so credits leave one a cycle from a small backlog.
-  assign credit_pulse = (credits_due != 4'd0);
+  // A pair pop frees two entries and a direct prefetch frees its credit at once, so credits leave
+  // one a cycle from a small backlog.
+  assign credit_pulse = (credits_due != 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits_due <= 4'd0;
+      credits_due <= 5'd0;
     end else begin
-      credits_due <= credits_due + {2'd0, pops} - {3'd0, credit_pulse};
+      credits_due <= credits_due + {3'd0, pops} + {4'd0, prefetch_direct} - {4'd0, credit_pulse};
     end
   end
 
   // shift the prefetch window one sample at a time
   clock_gate u_prefetch_gate (
     .clk(clk),
-    .enable(prefetch_pop),
+    .enable(prefetch_pop || prefetch_direct),
     .test_mode(test_mode),
     .gated_clk(prefetch_clk)
   );
 
   always_ff @(posedge prefetch_clk) begin
-    prefetch <= {head0[19:0], prefetch[W-1:1]};
+    prefetch <= {prefetch_direct ? smp_in_data : head0[19:0], prefetch[W-1:1]};
   end
 
   // move the active window
@@ -191,13 +195,13 @@ module sample_window #(
   end
 
   // sender keeps to its credits
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) smp_in_valid |-> (count < 4'(DEPTH)))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) fifo_write |-> (count < 5'(DEPTH)))
     else $error("sample FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (win_advance || win_replace) |-> (count >= 4'd2))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (win_advance || win_replace) |-> (count >= 5'd2))
     else $error("sample pair taken from a short FIFO");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) prefetch_pop |-> (count != 4'd0))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) prefetch_pop |-> (count != 5'd0))
     else $error("prefetch sample taken from an empty FIFO");
 
 `endif

@@ -222,7 +222,7 @@ module burst_sequencer
   stream_entry_t  [NUM_ENGINES-1:0][1:0] entries;
   stream_tag_t    [NUM_ENGINES-1:0][2:0] stream_tags;
   stream_marker_t [NUM_ENGINES-1:0]      stream_marker;
-  logic [NUM_ENGINES-1:0][3:0]           smp_used;
+  logic [NUM_ENGINES-1:0][4:0]           smp_used;
   logic [NUM_ENGINES-1:0]                cmd_outstanding;
   logic [NUM_ENGINES-1:0][1:0]           last_served;
   logic [NUM_ENGINES-1:0]                cont_ok;
@@ -671,7 +671,7 @@ module burst_sequencer
   // Step each engine's head stream entry when a sample credit is free
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      stream_go[e] = entries[e][0].valid && (smp_used[e] != 4'(SMP_CREDITS));
+      stream_go[e] = entries[e][0].valid && (smp_used[e] != 5'(SMP_CREDITS));
       entries_stepped[e] = entries[e];
       if (stream_go[e]) begin
         if (entries[e][0].ptr + 8'd1 == entries[e][0].end_ptr) begin
@@ -904,7 +904,7 @@ module burst_sequencer
           end
         end
 
-        smp_used[e] <= smp_used[e] + {3'd0, stream_go[e]} - {3'd0, smp_credit[e]};
+        smp_used[e] <= smp_used[e] + {4'd0, stream_go[e]} - {4'd0, smp_credit[e]};
 
         if (fire_engine[e]) begin
           cmd_outstanding[e] <= 1'b1;
