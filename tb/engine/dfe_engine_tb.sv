@@ -9,7 +9,11 @@ module dfe_engine_tb;
   // mem_ latency of the design specification, section Engine ports, plus the two port registers
   localparam int MEM_LIMIT = 40 + 2;
   localparam int CMD_CREDITS = 1;
-  localparam int SMP_CREDITS = 8;
+  // The sender takes the design's sample credits, and the design specification (section Engine ports)
+  // gives the sample FIFO 16 entries, which the stalls run fills.
+  localparam int SMP_CREDITS = dfe_pkg::SMP_CREDITS;
+  localparam int SMP_FIFO = 16;
+  localparam int FULL_HOLD = 20;
   localparam int SEED_CREDITS = 4;
   localparam int SYM_CREDITS = 8;
   localparam int SEED_BEATS = 21;
@@ -275,6 +279,8 @@ module dfe_engine_tb;
     int spacings_checked;
     int slices_sent;
     int idle_checks;
+    int smp_full_now;
+    int smp_full_longest;
 
     function new();
       errors = 0;
@@ -312,6 +318,8 @@ module dfe_engine_tb;
       spacings_checked = 0;
       slices_sent = 0;
       idle_checks = 0;
+      smp_full_now = 0;
+      smp_full_longest = 0;
     endfunction
   endclass
 
@@ -1610,6 +1618,10 @@ module dfe_engine_tb;
       set_stalls(0, 0, 0, 0, 8, 300);
       random_bursts(channels, 0, 15, 12, 10, 120, 30);
       traffic(t, "symbol credits held");
+      check(run.smp_full_longest >= FULL_HOLD,
+            $sformatf("the sample FIFO never held %0d samples for %0d cycles (longest %0d cycles with %0d of %0d credits out)",
+                      SMP_FIFO, FULL_HOLD, run.smp_full_longest, SMP_FIFO, SMP_CREDITS));
+      progress($sformatf("sample FIFO held %0d samples for up to %0d cycles", SMP_FIFO, run.smp_full_longest));
 
       progress("samples arriving with gaps");
       set_stalls(30, 20, 0, 0, 0, 0);
@@ -1729,9 +1741,9 @@ module dfe_engine_tb;
 
     function void finish_run();
       run.finished = 1'b1;
-      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles), %0d symbol periods and %0d idle cycles checked",
+      $display("%0d soft symbols, %0d slices, %0d mem_ requests (longest %0d cycles), %0d gaps checked (longest %0d cycles), %0d symbol periods and %0d idle cycles checked, sample FIFO full for up to %0d cycles",
                run.symbols, run.slices_sent, run.mem_accesses, run.mem_longest, run.gaps_checked, run.gap_longest,
-               run.spacings_checked, run.idle_checks);
+               run.spacings_checked, run.idle_checks, run.smp_full_longest);
       if (run.unchecked > 0)
         fail($sformatf("%0d symbols not checked", run.unchecked));
       if (run.errors == 0)
@@ -1841,6 +1853,16 @@ module dfe_engine_tb;
           smp_data = entry[19:0];
           run.smp_credits--;
         end
+      end
+
+      // Count cycles with every sample credit out and none coming back. Twenty of them leave every
+      // sample sent in the FIFO, since one that enters the prefetch window returns its credit at once.
+      if (SMP_CREDITS - run.smp_credits == SMP_FIFO && smp_credit !== 1'b1) begin
+        run.smp_full_now++;
+        if (run.smp_full_now > run.smp_full_longest)
+          run.smp_full_longest = run.smp_full_now;
+      end else begin
+        run.smp_full_now = 0;
       end
 
       // next seed beat, once its command has gone, or one command ahead
