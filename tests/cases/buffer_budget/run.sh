@@ -1,6 +1,7 @@
 #!/bin/sh
 # Buffer budget in its worst interval
-# Usage: tests/cases/buffer_budget/run.sh [run name ...]   (default: budget_worst)
+# Usage: tests/cases/buffer_budget/run.sh [run name ...] [+plusarg ...]   (default: budget_worst)
+# Plusargs go to every run; THREADS sets the build's threads (default 4).
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -22,7 +23,7 @@ kit_files="$kit_files $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHP
 kit_files="$kit_files $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
 
 echo "buffer budget: building the testbench with Verilator"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --Mdir "$build/obj" --top-module dfe_tb $kit_files $design_files >"$build/build.log" 2>&1 || {
   tail -n 30 "$build/build.log"
   echo "buffer budget: build failed"
@@ -30,12 +31,21 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 }
 
 period=$(python3 -c 'import json; print(json.load(open("designs/dfe_top.json"))["clocks"][0]["period_ns"])')
-[ $# -gt 0 ] || set -- budget_worst
+names=""
+plusargs=""
+for word in "$@"; do
+  case "$word" in
+    +*) plusargs="$plusargs $word" ;;
+    *) names="$names $word" ;;
+  esac
+done
+[ -n "$names" ] || names=budget_worst
+tag=$(echo "$plusargs" | tr -d ' +' | tr '=' '_')
 status=0
-for name in "$@"; do
-  log="$build/logs/$name.log"
-  echo "buffer budget: running $name, log in $log"
-  "$build/obj/Vdfe_tb" "+test=$name" "+period_ns=$period" >"$log" 2>&1 || true
+for name in $names; do
+  log="$build/logs/$name${tag:+_$tag}.log"
+  echo "buffer budget: running $name$plusargs, log in $log"
+  "$build/obj/Vdfe_tb" "+test=$name" "+period_ns=$period" $plusargs >"$log" 2>&1 || true
   grep -E '^(FIGURE|RESULT)|BENCH' "$log" | head -n 40
   if [ "$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' "$log"; then
