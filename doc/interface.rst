@@ -233,12 +233,13 @@ Holding sym_ready low
 While ``sym_ready`` is low, the engines stop once their credits are spent, and the samples of every channel
 collect in its buffer. How long a channel's 94 words last depends on how many are unread when the hold begins.
 
-At L = 4 an engine's slicer idles for 28 cycles at each change of slice (34 cycles from the last symbol of
-one slice to the first of the next, measured in the testbench's stall run). An engine therefore keeps up with
-four busy channels only with slices of at least 1.45 x 28 = 41 symbols (see the design specification, section
-Throughput budget), and a channel's unread samples then peak at 4 x (6 x 41 + 28) x 10.24 / 137 = 82 words.
-At the full nominal load, with every channel's bursts back to back, the remaining 12 words fill in about
-1.2 us.
+At L = 4 an engine's slicer idles for 15 cycles at each change of slice (21 cycles from the last symbol of
+one slice to the first of the next, measured in the testbench's ``budget_worst`` run). An engine therefore
+keeps up with four busy channels with slices of at least 1.45 x 15 = 22 symbols (see the design
+specification, section Throughput budget), and a channel's unread samples then peak at 4 x (6 x 22 + 15) x
+10.24 / 137 = 44 words. A burst end can hold a channel's samples for about two rounds instead of one. With
+every channel's bursts back to back at the full nominal load, the run measured up to 70 unread words with
+``sym_ready`` high, and the remaining 24 words fill in about 2.3 us.
 
 The testbench's sustained workload has sixteen channels at the nominal rate and bursts of 40 to 240 symbols a
 few samples apart. Its unread samples peaked at 46 to 76 words, and a hold of 3.5 us lost no sample in five
@@ -246,14 +247,13 @@ runs with different seeds, while a hold of 4 us lost samples in three of them.
 
 You can hold ``sym_ready`` low for up to 3 us at the load of that workload without losing a sample, and for
 up to 1 us at the full nominal load. Allow about 30 us of normal flow afterwards for the backlog to drain
-before the limit applies again, because slices of S_MAX symbols give an engine only 20.8 Msym/s, some 2.4
-Msym/s above that workload's need. A longer stall drops samples, which are handled as under Buffering and
-drops.
+before the limit applies again, because slices of S_MAX symbols give an engine 21.7 Msym/s, some 3.3 Msym/s
+above that workload's need. A longer stall drops samples, which are handled as under Buffering and drops.
 
-Note that this release does not meet the figures for the full nominal load. With every channel of an engine
-at the nominal rate and its bursts back to back, a channel's unread samples reach 100 words with
-``sym_ready`` high, and samples are dropped at some burst ends (design specification, section Buffer budget).
-The 82 words and the 1 us hold above rest on an interval of four slices, and the measured one spans five.
+With a 1 us hold at the full nominal load, ``budget_worst`` reached at most 71 unread words and dropped
+nothing. Holds of 2 and 3 us there also lost no sample, with up to 88 words unread, and a hold of 4 us dropped
+samples (run record Engine gap fix in the RTL). The workload figures above, 46 to 76 words and the holds of
+3.5 and 4 us, were measured before the engine's change-over was shortened and have not been measured again.
 
 
 Registers

@@ -222,7 +222,7 @@ Port               Dir    Width  Use
 ``smp_valid``      in     1      slice sample
 ``smp_next``       in     1      first sample of a slice that is not a cont
 ``smp_data``       in     20     [19:10] I, [9:0] Q
-``smp_credit``     out    1      8 credits for the input FIFO of 8 samples
+``smp_credit``     out    1      16 credits for the input FIFO of 16 samples
 ``sym_valid``      out    1      soft symbol
 ``sym_data``       out    32     soft symbol, in the format of the top's ``sym_data``
 ``sym_credit``     in     1      8 credits held by the engine, one for each place of the top's merge FIFO
@@ -274,11 +274,22 @@ Swap, prefetch and write-back
 
 A slice that is not a cont is prefetched while the one before it runs. Its context goes into the shadow bank
 with 16 SRAM reads, or for a seeded first slice with the 21 seed beats and the reset values, with no SRAM read.
-Its first window goes into the prefetch window. A prefetch of context X waits for any pending write-back of
-X. When the running slice's last symbol is done and the prefetch is complete, banks and windows change over and
-the old bank is written back with 16 SRAM writes. If the old and the new slice use the same context and the
-new one is not seeded, the live bank stays and nothing is read or written. An unseeded first slice on the
-running context then clears the decision history and the pending updates in place.
+A prefetch of context X waits for any pending write-back of X.
+
+Its first window goes into the prefetch window one sample a cycle. Once the sample FIFO holds exactly the
+samples that the running slice still takes, an arriving sample goes straight into the prefetch window and its
+credit returns at once, so the new window streams in while the running slice runs. Samples already in the FIFO
+behind the running slice's last pair are taken from its head after that pair. The FIFO of 16 samples leaves
+the top credits for the new window while the running slice's last samples wait in it.
+
+Banks and windows change over once the prefetch is complete, no token of the running slice is left in the
+lanes and the loop, and its flush token is past the history shift (stage P + 6). The flush token's later
+stages carry only masked slicer, error and symbol strobes, so they no longer need the old bank. At L = 4 the
+last symbol's error turn (stage P + 11) and the flush token's history shift both fall 19 cycles after the last
+symbol issues, so the change-over has no cycle of margin. The old bank is then written back with 16 SRAM
+writes. If the old and the new slice use the same context and the new one is not seeded, the live bank stays
+and nothing is read or written. An unseeded first slice on the running context then clears the decision
+history and the pending updates in place.
 
 When no command is queued after a slice's last symbol, the engine writes the live bank back, so the SRAM holds
 every context once the engine is idle, and keeps the bank marked live. A ``mem_`` write to the live context's
@@ -462,10 +473,15 @@ with its four channels when 137 S / (P S + G) >= 20.48. At L = 4 that is 14.12 S
 
 A plain swap, with the context read and the window refilled after the old slice ends, gives G of about 36
 cycles and needs S >= 53, which the buffer cannot hold (see Buffer budget). The engine therefore prefetches
-the next slice and writes the old context back behind the running slice, and G is only the pipeline gap of
-about 12 cycles. A slice of S_MAX = 48 symbols then costs 300 cycles and gives 48 x 137 / 300 = 21.9 Msym/s,
-7% above the need. Under full load the slices settle where S = 1.45 x 12 = 17.4 symbols, and any backlog
-lengthens them toward S_MAX, so it drains.
+the next slice's context and window and writes the old context back behind the running slice, and G is set by
+the change-over rule of section Swap, prefetch and write-back. At L = 4 that gives G = 15 idle cycles, 21
+cycles from the last symbol of one slice to the first of the next (run record "Engine gap fix in the RTL").
+A slice of S_MAX = 48 symbols then costs 6 x 48 + 15 = 303 cycles and gives 48 x 137 / 303 = 21.7 Msym/s, 6%
+above the need. Under full load the slices settle near S = 1.45 x 15 = 21.8 symbols, and any backlog lengthens
+them toward S_MAX, so it drains.
+
+A gap of 12 idle cycles would need the new slice's first token to enter while the old slice's last tokens still
+update their bank, which needs a bank chosen for each pipeline stage. The design does not do that.
 
 Shortest slice and burst
 ------------------------
@@ -478,15 +494,16 @@ The prefetch is hidden only behind a slice that lasts as long as the swap traffi
   port registers, also about 38 cycles.
 
 After a running slice of S P cycles the gap is about G + max(0, 38 - S P). S_MIN is the smallest whole
-number of symbols that lasts at least 24 cycles, which leaves the gap at 12 + (38 - 24) = 26 cycles at worst, 10 within
-the limit of 36:
+number of symbols that lasts at least 24 cycles, which leaves the gap at 15 + (38 - 24) = 29 idle cycles at
+worst, 7 within the limit of 36. G = 15 was measured at L = 4 only, and the rows for L = 5 and 6 assume the
+same value:
 
 ===  ======  ==============  ===========================  ==============
 L    S_MIN   S_MIN P cycles  Swap traffic (window W + 8)  Worst gap
 ===  ======  ==============  ===========================  ==============
-4    4       24              38                           26
-5    5       25              40                           27
-6    6       24              40                           28
+4    4       24              38                           29
+5    5       25              40                           30
+6    6       24              40                           31
 ===  ======  ==============  ===========================  ==============
 
 A seeded first slice streams its 21 seed beats from the seed buffer at the top in place of the 16 SRAM reads,
@@ -508,7 +525,7 @@ hold:
 
 The sequencer queues the next command within four cycles of the start of the running slice, whenever another
 channel is ready then. A channel that becomes ready later has its slice started as soon as its prefetch is complete and the
-running slice has ended, with the pipeline gap after that.
+running slice has ended, with the gap G after that.
 
 Buffer budget
 -------------
@@ -523,43 +540,34 @@ channel's new samples wait from one of its commands to the next. With four ready
 slices: the slice that was running when its command was queued, its own slice, and the slices of the two
 channels after it.
 
-* With four slices of S_MAX = 48 symbols and G = 12, the interval is 4 x 300 = 1,200 cycles, in which the
-  channel receives 89.7 words of the 94.
-* No interval is longer. A slice queued from present samples holds at most 94 / 2 = 47 symbols (294 cycles),
+* With four slices of S_MAX = 48 symbols and G = 15, the interval is 4 x 303 = 1,212 cycles, in which the
+  channel receives 90.6 words of the 94.
+* No interval is longer. A slice queued from present samples holds at most 94 / 2 = 47 symbols (297 cycles),
   because the tail rule takes the rest of a burst only when its samples are present. Only a slice extended by
-  conts while no other channel of the engine was ready reaches 51 symbols (318 cycles). That can only be the
+  conts while no other channel of the engine was ready reaches 51 symbols (321 cycles). That can only be the
   slice running when the channel's command was queued, because the channel itself is ready again from its
   eighth new sample on. Its own slice takes only samples present at its command, or else consumes the
-  channel's new samples. The worst interval is thus 318 + 3 x 294 = 1,200 cycles as well.
+  channel's new samples. The worst interval is thus 321 + 3 x 297 = 1,212 cycles as well.
 * No slice waits for samples, so the budget needs no allowance for waits.
 
-At L = 6, four slices of S_MAX take 4 x (4 x 48 + 12) = 816 cycles and bring 61 words of the 92. The budget
-assumes that the gap after a slice longer than S_MIN is the pipeline gap of 12 cycles, and that a channel's
-samples arrive at their nominal rate over the interval of about 900 ``clk_fe`` cycles. The arrival bound allows a
-channel more samples in such a window than its average, and samples that find no room are dropped and counted
-(see the interface specification, section Samples). The sustained workload run measures the occupancy that is
-reached.
+At L = 6, with the same 15 idle cycles, four slices of S_MAX take 4 x (4 x 48 + 15) = 828 cycles and bring 62
+words of the 92. The budget assumes that the gap after a slice longer than S_MIN is the 15 idle cycles of the
+change-over, and that a channel's samples arrive at their nominal rate over the interval of about 900
+``clk_fe`` cycles. The arrival bound allows a channel more samples in such a window than its average, and
+samples that find no room are dropped and counted (see the interface specification, section Samples). The
+sustained workload run measures the occupancy that is reached.
 
-The engine's gap at a change of slice is 28 idle cycles at L = 4 (34 cycles from the last symbol of one slice
-to the first of the next), not the 12 assumed above, because the new window's samples follow the running
-slice's last samples through the engine's one sample FIFO. The testbench's budget run puts engine 0's four
-channels at the full nominal rate, each sending its ten samples of every hundred ``clk_fe`` cycles in one bunch
-at the arrival bound, with ``sym_ready`` high. Its slices settle at up to 40 symbols, the longest gap between
-slices is 34 cycles, the most unread samples of a channel read from POSITION is 91 of the 94 words (reads
-that overlapped an arriving bunch lie between 90 and 97), and no sample is dropped. Slices of 47 or 51
-symbols do not arise at that load, so the worst interval above, 1,264 cycles with the measured gap and 94.5
-words, was not produced by the testbench.
-
-The budget does not hold at L = 4 under the full nominal load, which is a known fault of this design. The
-testbench run ``budget_worst`` (run record Buffer budget at the full nominal load) keeps two bursts queued back
-to back on each of engine 0's channels, at the nominal rate and the arrival bound. A channel's unread samples
-grow from one of its commands until the slice before its next one ends, over five slices rather than four,
-because its window streams in only then. With long bursts every channel reaches 100 unread samples. At a burst
-end whose rest was not present at the command, the next burst's samples wait two rounds, and a channel reaches
-110 to 120 unread samples and drops up to 17. The run fails on this design and is not in the design
-description. A change of the engine that overlaps the window refill and the swap with the running slice, and
-doubles the sample FIFO, brings the gap to 21 cycles and the worst figure to 71 of 94 words on a copy of the
-RTL (run record Idle gap at a change of slice). It has not been laid out.
+The testbench measures the budget at L = 4 in two runs. The ``budget`` run puts engine 0's four channels at
+the full nominal rate, each sending its ten samples of every hundred ``clk_fe`` cycles in one bunch at the
+arrival bound, with ``sym_ready`` high. Its slices settle at 4 to 25 symbols (mean 18.4), the longest gap
+between slices is 21 cycles from last to first symbol, the most unread samples of a channel read from POSITION
+is 52 of the 94 words, and no sample is dropped. The ``budget_worst`` run keeps two bursts queued back to back
+on each of engine 0's channels and holds ``sym_ready`` low for 1 us. At a burst end whose rest was not present
+at the command, the next burst's samples wait about two rounds, and a channel's commands came up to 1,026
+cycles apart over a burst end in its default form. In the eight forms of the run record "Engine gap fix in the
+RTL" the most unread samples of a channel is 71 of the 94 words, with no drop. While bursts are offered at these
+loads no slice reaches 47 symbols, so the worst interval above was not produced by the testbench. The design before that change idled 28 cycles at a change of slice and failed
+``budget_worst`` with 110 unread samples and 17 dropped (run record Buffer budget at the full nominal load).
 
 
 Ingress estimator
