@@ -412,11 +412,108 @@ proc nudge_jogging_cells {padded reach report top_layer} {
     return [jogging_trunk_pins [clock_trunk_nets]]
 }
 
-# Move the clock cells whose trunk pin still jogs below Metal4
-set left [nudge_jogging_cells [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6] 12 \
-    $flow_out/drc_stack.rpt TopMetal1]
+# Nets other than skip with a Metal4 shape within reach of track x between y1 and y2
+proc metal4_nets_near {x y1 y2 reach skip} {
+    set layer [[ord::get_db_tech] findLayer Metal4]
+    set found {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getName] eq $skip || $wire eq "NULL"} {
+            continue
+        }
+        $iterator begin $wire
+        set near 0
+        while {!$near && [$iterator next $shape]} {
+            set boxes {}
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] vx vy
+                foreach box [[$shape getTechVia] getBoxes] {
+                    if {[$box getTechLayer] eq $layer} {
+                        lappend boxes [list [expr {[$box xMin] + $vx}] [expr {[$box yMin] + $vy}] \
+                            [expr {[$box xMax] + $vx}] [expr {[$box yMax] + $vy}]]
+                    }
+                }
+            } elseif {[$shape getTechLayer] eq $layer} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+            foreach box $boxes {
+                lassign $box bx1 by1 bx2 by2
+                if {$bx1 < $x + $reach && $bx2 > $x - $reach && $by1 < $y2 && $by2 > $y1} {
+                    set near 1
+                }
+            }
+        }
+        if {$near} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Route the other nets off the nearest free stack track of each jogging trunk pin, under a
+# Metal4 obstruction over the pin, and stack the trunks again. A net that runs on Metal4 over
+# the pin on its only stack track makes the stacking take that stack back at every try.
+proc clear_stack_tracks {pins report top_layer} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer Metal4]
+    set half [expr {[$layer getWidth] / 2}]
+    set reach [expr {$half + [ord::microns_to_dbu 0.21]}]
+    set margin [ord::microns_to_dbu 0.6]
+    set obstructions {}
+    set blockers {}
+    foreach iterm $pins {
+        set boxes [pin_boxes $iterm]
+        set y1 [expr {[tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] - $margin}]
+        set y2 [expr {[tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]] + $margin}]
+        set tracks [free_stack_tracks $boxes]
+        if {![llength $tracks]} {
+            continue
+        }
+        set x [lindex $tracks 0]
+        set nets [metal4_nets_near $x $y1 $y2 $reach [[$iterm getNet] getName]]
+        puts "clock access: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on track\
+            [ord::dbu_to_microns $x]: [join [lmap net $nets {$net getName}] {, }] routed again"
+        lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+        foreach net $nets {
+            dict set blockers [$net getName] $net
+        }
+    }
+    if {[dict size $blockers]} {
+        global_route -start_incremental
+        dict for {name net} $blockers {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $report -bottom_routing_layer Metal2 -top_routing_layer $top_layer
+    }
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    stack_clock_access [clock_trunk_nets] $report $top_layer
+    return [jogging_trunk_pins [clock_trunk_nets]]
+}
+
+# Stack the trunk pins that still jog below Metal4: first clear other nets off their stack
+# tracks, then move the cells of those left, then clear again
+set padded [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6]
+set left [jogging_trunk_pins [clock_trunk_nets]]
 if {[llength $left]} {
-    puts "eco: [llength $left] trunk pins still jog below Metal4, which the clock layer rule counts"
+    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt TopMetal1]
+}
+if {[llength $left]} {
+    set left [nudge_jogging_cells $padded 12 $flow_out/drc_stack.rpt TopMetal1]
+}
+if {[llength $left]} {
+    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt TopMetal1]
+}
+puts "eco: [llength $left] trunk pins jog below Metal4"
+if {[llength $left]} {
+    puts "eco: the clock layer rule will count the jogs of\
+        [join [lmap iterm $left {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
 }
 
 detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
