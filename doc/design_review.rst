@@ -159,3 +159,33 @@ test or run that covers it. Test names are runs of the top-level testbench (``+t
        A seeded burst's first slice can be scheduled only when its seed is complete there.
      - slices (slices of S_MIN end within 3 cycles on all four engines, each seeded burst follows 31 cycles
        later), workload (gap assertion)
+
+Found after the review
+======================
+
+One further case broke the plan after the design was built and released. It was found by a testbench run
+written for it, and the fix is in the design specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - At L = 4 all four channels of an engine run at the nominal rate with their bursts back to back. The
+       engine's gap at a change of slice is 28 idle cycles, not the 12 of the throughput budget, because the
+       new window streams in only after the running slice's last sample pair, behind 8 sample credits, and
+       the banks change over only once the pipeline has drained. Slices settle near 40 symbols, a channel's
+       unread samples grow over five slices, and at burst ends a channel holds up to 120 samples of its 94
+       words and drops some. Releases 1.0 and 1.1 carry this fault.
+     - high
+     - The next window's arriving samples go straight into the prefetch window, the sample FIFO and its
+       credits grow from 8 to 16, and the banks change over once the flush token has shifted the history.
+       The gap falls to 15 idle cycles (21 from last to first symbol).
+     - ``budget_worst`` (``tests/cases/buffer_budget/run.sh``, eight forms; run records Buffer budget at the
+       full nominal load, Idle gap at a change of slice and Engine gap fix in the RTL), ``stalls`` of the
+       engine testbench (all 16 credits out)

@@ -77,3 +77,7 @@ buffer_budget_bench,dfe_top,0424f6f,bench,4,,,,,,,,signoff --only lock design be
 slice_gap_1,dfe_top,15d6a45,bench,4,,,,,,,,gap between slices 34 to 21 cycles with tests/cases/buffer_budget/gap.patch on a copy of the RTL; budget_worst passes in 8 of 8 forms (most unread 71 of 94; no drop); bench 12 of 12 in Verilator and four-state; engine bench 11 of 11 items; RTL unchanged
 slice_gap_1_synth,dfe_engine,15d6a45,synth,4,,,,,,678299,38926,trial synthesis with gap.patch; area with the SRAM; the design gives 662819 and 38118 by the same command
 slice_gap_1_fifo8_synth,dfe_engine,15d6a45,synth,4,,,,,,664905,38245,trial synthesis of gap.patch without its FIFO of 16; area with the SRAM; budget_worst fails with bursts of 2000 (100 of 94)
+gapfix_rtl,dfe_top,fbd88b9,bench,4,,,,,,,,engine gap fix RTL (a3a3172): budget_worst 8 of 8 forms pass (most unread 71 of 94; 110 and 17 dropped on 8064535); top bench 17 of 17; coverage 98.88/97.64%; mutants 29 of 30 and 18 of 20; engine bench 11 of 11; coverage 100/100%; mutants 28 of 30 and 20 of 20; random start 9 of 9
+gapfix_engine_trial,dfe_engine,a3a3172,finish,4,0.000,,0.072,,,711443,38925,trial layout in the fixed outline: utilization 50.4% (49.3% at release 1.0); 43629 placed cells; size/placement/slack/electrical/routing pass; rules 0/0/0; one router dead end; DRC/LVS not run; not signed off
+signoff_clean_5,both,51825d9,signoff,4,,,,,,,,clean clone make signoff --record: engine SIGNOFF PASS; stopped in the top's sign-off after 21 passing checks because the ECO log showed clkbuf_3_1__f__00986_/A still jogging on Metal3 (no free place within 12 sites)
+eco_clear_test,dfe_top,54ecb9d,eco,4,,,,,0,,,ECO jog step on the ECO databases of ebd5c88 and 51825d9: 0 trunk pins jog; clock layer rule 0; router check 0
