@@ -48,3 +48,30 @@ Routing the trunk again around the moved cell also cleared the first pin. On the
 layer rule counted 0 and the padding rule 0, the router's check found no violation, and ``check_placement``
 passed. Timing was not read on that test layout. The whole flow with this step is run in the next clean
 build.
+
+Second step
+-----------
+
+In the clean build of 51825d9 the step ran inside the ECO stage and left one pin::
+
+    clock access: round 1, 2 trunk pins jog below Metal4: clkbuf_3_1__f__00986_/A, clkbuf_3_2__f__00986_/A
+    clock access: no free place for clkbuf_3_1__f__00986_ within 12 sites
+    clock access: clkbuf_3_2__f__00986_ moved by 4 sites
+    clock access: round 2, 1 trunk pins jog below Metal4: clkbuf_3_1__f__00986_/A
+    eco: 1 trunk pins still jog below Metal4, which the clock layer rule counts
+
+The rerouting after the move had cleared the first pin in the test on a reloaded database, and did not inside
+the stage. That run was stopped in the top's sign-off, since the rule would fail again. The step now first
+routes again, under a Metal4 obstruction over the pin, the nets that hold Metal4 on each jogging pin's
+nearest free stack track, and stacks the trunks. It moves cells only for the pins left, and clears once more
+after that (54ecb9d). On the ECO databases of both builds::
+
+    ebd5c88:  clkbuf_3_1__f__00986_/A on track 2148.96: clknet_0__00970_ routed again
+              clkbuf_3_2__f__00986_/A on track 2336.16: clknet_0__00990_ routed again
+              clock access: clkbuf_3_2__f__00986_ moved by 4 sites
+              eco: 0 trunk pins jog below Metal4
+    51825d9:  clkbuf_3_1__f__00986_/A on track 2148.96: clknet_0__00970_ routed again
+              eco: 0 trunk pins jog below Metal4
+
+The clock layer rule counted 0 on both, and the router found no violation. These were tests on saved
+databases. The stage itself runs the step in the next clean build.
