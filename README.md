@@ -18,18 +18,36 @@ both levels passed at 3d236a4 (`dfe_engine_release_4`, `dfe_top_release_2`), eac
 alone. `signoff/pending` is empty. The run was made in a fresh clone with an empty build folder, but not as a
 single `make signoff` at one commit: `make signoff` at b1c5fd2 signed the engine off and failed the top on port
 skew in mode `shift`, and the top alone was then rebuilt and signed off at 934098f in the same folder, with the
-engine's inputs unchanged. The release record says how, and what stays open, among it:
+engine's inputs unchanged. The release record says how, and what stays open.
 
-- the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's);
+Releases 1.0 and 1.1 have a known fault at the full nominal load. With all four channels of an engine at
+5.12 Msym/s and their bursts back to back, a channel holds up to 120 unread samples of its 94 buffer words at
+some burst ends and drops samples, and with long bursts every channel holds 100 (`runs/buffer_budget_1.rst`).
+The engine's gap at a change of slice is 28 idle cycles where the design specification planned 12. The
+testbench's sustained workload, with bursts a few samples apart, drops nothing, but a load of 87% of the
+nominal rate sent in bunches at the arrival bound dropped samples too. The other known faults are these:
+
 - in release 1.1's RTL the sample counters of `sample_ingest` keep their start values through a reset held
   from time 0, so the top-level testbench fails some runs from random start values; the netlist's cells clear
-  on the reset's level (`runs/random_start_1.rst`). The RTL is corrected at 63e7360, after the release, so the
-  RTL at the head of the repository is newer than release 1.1; that correction is not laid out or signed off;
-- five mutants of the top survive, none of them proved equivalent (`runs/top_mutants_2.rst`).
+  on the reset's level (`runs/random_start_1.rst`);
+- release 1.0 only: a register read of a burst buffer word that `rst_fe_n` interrupts can return the previous
+  word read (`runs/buffer_read_reset_1.rst`). To rebuild release 1.0, check out ccf1a41 and run
+  `make signoff` there (`runs/release_1_0.rst`);
+- the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's), and five mutants
+  of the top survive, none of them proved equivalent (`runs/top_mutants_2.rst`).
 
-Release 1.0 has a known fault: a register read of a burst buffer word that `rst_fe_n` interrupts can return
-the previous word read (`runs/buffer_read_reset_1.rst`). Release 1.1 corrects it. To rebuild release 1.0, check
-out ccf1a41 and run `make signoff` there (`runs/release_1_0.rst`).
+The head of the repository is newer than release 1.1 and not yet released. It corrects both faults of release
+1.1, and none of its changes is laid out and signed off together yet:
+
+- the sample counters clear in a reset held from power-up (63e7360), and the testbench starts `reset_fe` and
+  `reset_core` from random values (ebd5c88), which fail on release 1.1's RTL;
+- the engine takes the next window straight into its prefetch window, has 16 sample credits and changes banks
+  once the history has shifted, so its gap is 15 idle cycles and no sample is dropped at the full nominal load
+  (a3a3172; `runs/slice_gap_1.rst`, `runs/gapfix_1.rst`). A trial layout of the engine alone passed size,
+  placement, timing, electrical and routing checks at 50.4% utilization;
+- the top's ECO stage routes other nets off a clock trunk pin's stack track, or moves the cell, where the pin
+  would keep a jog below Metal4 (54ecb9d). A clean `make signoff` of ebd5c88 gave SIGNOFF PASS at both levels
+  and failed only the top's clock layer rule, on two such jogs (`runs/clock_jog_1.rst`).
 
 CI passed from a clean clone of b9fda42 in 620 s (`runs/ci_5.rst`), and from a clean clone of 98551b0, with the
 sample counter correction, in 692 s (`runs/ci_6.rst`).
@@ -46,6 +64,7 @@ Figures come from `signoff run` unless marked as the project's own checks, and f
 | port budgets (samples 3.9, descriptors 4.0, symbols 2.6, registers 10 ns) | from the mean clock arrival | engine budgets 55% of the period | slack, sdc, clocks and constrained checks pass; port registers in mode `shift` within 0.255 ns of their mean (limit 1.2) | met |
 | flat timing across the hierarchy (project check) | slack >= 0 | - | setup 0 (latch ends) slow, +1.826 ns fast; hold +0.221 ns slow, +0.081 ns fast; port paths left to sign-off | met |
 | soft-symbol throughput | >= 81.5 Msym/s | - | 81.85 Msym/s (testbench workload) | met |
+| samples at the full nominal load, bursts back to back | no drop, 94 unread words per channel | - | up to 120 unread words and 17 samples dropped on one channel (`budget_worst`, `runs/buffer_budget_1.rst`); corrected on the head of the repository, not released | not met |
 | decision loop | <= 4 cycles | assertion in every run | - | met |
 | burst to burst | <= 36 idle cycles | assertion in every run | longest gap at the port 41 cycles (P + 36 + 3 allowed) | met |
 | cells | 38,000 planned (76,000 limit) / 43,000 planned (86,000) | 38,117 (37,028 logic) | 43,242 (41,600 logic) | met |
