@@ -24,8 +24,9 @@ Releases 1.0 and 1.1 have a known fault at the full nominal load. With all four 
 5.12 Msym/s and their bursts back to back, a channel holds up to 120 unread samples of its 94 buffer words at
 some burst ends and drops samples, and with long bursts every channel holds 100 (`runs/buffer_budget_1.rst`).
 The engine's gap at a change of slice is 28 idle cycles where the design specification planned 12. The
-testbench's sustained workload, with bursts a few samples apart, drops nothing, but a load of 87% of the
-nominal rate sent in bunches at the arrival bound dropped samples too. The other known faults are these:
+testbench's sustained workload, with bursts a few samples apart, drops nothing, and so does the same back-to-back
+traffic at 87% of the nominal rate with even arrivals (at most 53 unread); no other load was measured. The other
+known faults are these:
 
 - in release 1.1's RTL the sample counters of `sample_ingest` keep their start values through a reset held
   from time 0, so the top-level testbench fails some runs from random start values; the netlist's cells clear
