@@ -31,6 +31,15 @@ Changes from release 1.0
   root buffers and the hold buffers.
 * Resets: assert every reset after you change ``test_mode`` (see Resets).
 
+Known fault at the full nominal load
+====================================
+
+Releases 1.0 and 1.1 drop samples when all four channels of an engine run at 5.12 Msym/s with their bursts
+back to back: a channel then holds up to 120 unread samples of its 94 buffer words at some burst ends. The
+drop is counted and flagged as the interface specification describes, and the burst that loses samples is
+aborted. The testbench's sustained workload, and the same back-to-back traffic at 87% of the nominal rate with
+even arrivals, lose nothing. The corrected engine is on the head of the repository and not yet released.
+
 
 Hand-off views
 ==============
