@@ -34,7 +34,8 @@ known faults are these:
 - release 1.0 only: a register read of a burst buffer word that `rst_fe_n` interrupts can return the previous
   word read (`runs/buffer_read_reset_1.rst`). To rebuild release 1.0, check out ccf1a41 and run
   `make signoff` there (`runs/release_1_0.rst`);
-- the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's), and five mutants
+- the kit's extra DRC rules were not run on release 1.1's top (they passed on release 1.0's, and on the top
+  built at ebd5c88 in 8,280 s, run `drc_extra_top_4`), and five mutants
   of the top survive, none of them proved equivalent (`runs/top_mutants_2.rst`).
 
 The head of the repository is newer than release 1.1 and not yet released. It corrects both faults of release
