@@ -82,3 +82,4 @@ gapfix_engine_trial,dfe_engine,a3a3172,finish,4,0.000,,0.072,,,711443,38925,tria
 signoff_clean_5,both,51825d9,signoff,4,,,,,,,,clean clone make signoff --record: engine SIGNOFF PASS; stopped in the top's sign-off after 21 passing checks because the ECO log showed clkbuf_3_1__f__00986_/A still jogging on Metal3 (no free place within 12 sites)
 eco_clear_test,dfe_top,54ecb9d,eco,4,,,,,0,,,ECO jog step on the ECO databases of ebd5c88 and 51825d9: 0 trunk pins jog; clock layer rule 0; router check 0
 drc_extra_top_4,dfe_top,ebd5c88,drc,4,,,,,0,,,the kit's extra DRC rules on the top GDS of signoff_clean_4 (superseded by the ECO step): drc 3 of 3 items pass in 8280 s at 4 threads; density not checked; engine and SRAMs black boxes
+ci_7,,9d30b82,ci,4,,,,,,,,clean clone with empty HOME after the gap fix and the ECO jog step; .ci/run passed in 654 s
