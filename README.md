@@ -51,8 +51,8 @@ The head of the repository is newer than release 1.1 and not yet released. It co
   would keep a jog below Metal4 (54ecb9d). A clean `make signoff` of ebd5c88 gave SIGNOFF PASS at both levels
   and failed only the top's clock layer rule, on two such jogs (`runs/clock_jog_1.rst`).
 
-CI passed from a clean clone of b9fda42 in 620 s (`runs/ci_5.rst`), and from a clean clone of 98551b0, with the
-sample counter correction, in 692 s (`runs/ci_6.rst`).
+CI passed from a clean clone of b9fda42 in 620 s (`runs/ci_5.rst`), and from a clean clone of 9d30b82, with every
+correction above, in 654 s (`runs/ci_7.rst`).
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_3`
 (`runs/release_1_1.rst`). Figures of the hand-off views come from `handoff_views_4`
