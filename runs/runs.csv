@@ -83,3 +83,4 @@ signoff_clean_5,both,51825d9,signoff,4,,,,,,,,clean clone make signoff --record:
 eco_clear_test,dfe_top,54ecb9d,eco,4,,,,,0,,,ECO jog step on the ECO databases of ebd5c88 and 51825d9: 0 trunk pins jog; clock layer rule 0; router check 0
 drc_extra_top_4,dfe_top,ebd5c88,drc,4,,,,,0,,,the kit's extra DRC rules on the top GDS of signoff_clean_4 (superseded by the ECO step): drc 3 of 3 items pass in 8280 s at 4 threads; density not checked; engine and SRAMs black boxes
 ci_7,,9d30b82,ci,4,,,,,,,,clean clone with empty HOME after the gap fix and the ECO jog step; .ci/run passed in 654 s
+signoff_clean_6,both,54ecb9d,signoff,4,0.256,,0.105,,0,,65176,clean clone make signoff --record in 5501 s: SIGNOFF PASS engine (29) and top (30); three rules 0 at both levels; every project check passes but the top's core clock skew at the slow corner 0.757 ns (limit 0.7); not released
