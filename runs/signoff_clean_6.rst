@@ -55,7 +55,6 @@ The late end is the top's own registers behind clock gates, the burst buffers' r
 entries, as in release 1.1 (3.614 ns there). The early end is engine 0's window and lane registers, 2.841 ns
 against 2.925 ns at the earliest sink of the ebd5c88 build (``signoff_clean_4``, skew 0.638 ns) and 3.189 ns in
 release 1.1. The new engine reaches its registers 0.04 ns sooner on average from its clock pin (1.551 against
-1.589 ns), and the top's tree, which balances the engine pins to the engine's timing model, reached engine 0's
-pin earlier still in this placement. The skew has grown with each rebuild of the top (0.426, 0.638 and 0.757 ns
+1.589 ns). How much of the rest comes from the top's tree at engine 0's clock pin was not broken down. The skew has grown with each rebuild of the top (0.426, 0.638 and 0.757 ns
 at the slow corner), so the top's tree needs to hold the engines' clock pins and the gated top branches
 together by construction, not by placement. That change has not been made.
