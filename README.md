@@ -46,7 +46,7 @@ slow corner, over its 0.7 ns limit (`runs/signoff_clean_6.rst`). The changes are
 - the sample counters clear in a reset held from power-up (63e7360), and the testbench starts `reset_fe` and
   `reset_core` from random values (ebd5c88), which fail on release 1.1's RTL;
 - the engine takes the next window straight into its prefetch window, has 16 sample credits and changes banks
-  once the history has shifted, so its gap is 15 idle cycles and no sample is dropped at the full nominal load
+  once the history has shifted, so its gap is 15 idle cycles and the eight forms of `budget_worst` drop nothing
   (a3a3172; `runs/slice_gap_1.rst`, `runs/gapfix_1.rst`). The engine signs off at 50.4% utilization;
 - the top's ECO stage routes other nets off a clock trunk pin's stack track, or moves the cell, where the pin
   would keep a jog below Metal4 (54ecb9d). A clean `make signoff` of ebd5c88 gave SIGNOFF PASS at both levels
