@@ -179,9 +179,11 @@ module dfe_tb;
     int rotation_left;
     int rotation[$];
     bit bunch_on;
+    bit bunch_all;
     bit slice_watch;
-    // clk_reg edge at which reg_ack last rose
+    // clk_reg edge at which reg_ack last rose, and the time at which reg_req last rose
     real ack_rise_time;
+    real request_rise_time;
 
     function new();
       errors = 0;
@@ -212,8 +214,10 @@ module dfe_tb;
       bound_peak = 0;
       rotation_left = 0;
       bunch_on = 1'b0;
+      bunch_all = 1'b0;
       slice_watch = 1'b0;
       ack_rise_time = -1.0;
+      request_rise_time = -1.0;
     endfunction
   endclass
 
@@ -363,6 +367,20 @@ module dfe_tb;
   bit worst_reported;
   bit worst_stop;
 
+  // figures of the budget_sixteen run: the observed engine's four channels, and the drops of all sixteen
+  int sixteen_engine;
+  int sixteen_peak_low[4];
+  int sixteen_peak_high[4];
+  int sixteen_peak_exact[4];
+  real sixteen_peak_ns[4];
+  real sixteen_read_gap_ns[4];
+  int sixteen_reads[4];
+  int sixteen_drops[CHANNELS];
+  real sixteen_settled_ns;
+  real sixteen_offered_ns;
+  bit sixteen_reported;
+  bit sixteen_stop;
+
 
   // Bench procedures, kept in a class so that the simulator compiles each once
   class bench_procedures;
@@ -456,7 +474,7 @@ module dfe_tb;
       // queue the channels that are due
       for (int c = 0; c < CHANNELS; c++) begin
         while (channel_on[c] && !channel_hold[c] && !(run.pattern_on && c < 2)
-               && !(run.bunch_on && c < 4) && 10 * cycle >= next_due[c]) begin
+               && !(run.bunch_on && c < 4) && !run.bunch_all && 10 * cycle >= next_due[c]) begin
           ready_list.push_back(c);
           next_due[c] += spacing[c];
         end
@@ -491,6 +509,27 @@ module dfe_tb;
         else begin
           lane_channel[0] = 2;
           lane_channel[1] = 3;
+        end
+        pair_count = 2;
+      end
+      // Every engine's channels send their bunch in turn, engine e in cycles 20e to 20e + 19 of every hundred,
+      // each bunch as above on buffers 2e and 2e + 1
+      else if (run.bunch_all && (cycle % 100) < 80) begin
+        int phase;
+        int first;
+        phase = int'(cycle % 20);
+        first = 4 * int'((cycle % 100) / 20);
+        if (phase < 6) begin
+          lane_channel[0] = first;
+          lane_channel[1] = first + 1;
+        end
+        else if (phase < 14) begin
+          lane_channel[0] = first + phase % 2;
+          lane_channel[1] = first + 2 + phase % 2;
+        end
+        else begin
+          lane_channel[0] = first + 2;
+          lane_channel[1] = first + 3;
         end
         pair_count = 2;
       end
@@ -895,6 +934,7 @@ module dfe_tb;
       reg_addr = address;
       reg_wdata = data;
       start_time = $realtime;
+      run.request_rise_time = $realtime;
       do begin
         @(posedge clk_reg);
         if ($realtime - start_time > 5000.0) begin
@@ -2111,7 +2151,7 @@ module dfe_tb;
       check_counters("budget");
     endtask
 
-    // Offer back-to-back bursts on a channel of engine 0 while traffic runs
+    // Offer back-to-back bursts on a channel while traffic runs, each channel on its own context
     task worst_traffic(input int c);
       int shortest;
       int longest;
@@ -2128,7 +2168,7 @@ module dfe_tb;
         wait_room(c);
         if (!run.traffic_on)
           break;
-        offer(c, c, length, !engine_model[0].known[c], 0, b);
+        offer(c, c % 4, length, !engine_model[c / 4].known[c % 4], 0, b);
         if ($test$plusargs("trace"))
           progress($sformatf("channel %0d: burst of %0d symbols at %0d, seeded %0b, %0d samples sent", c, length,
                              b.start - base[c], b.seeded, serial[c] - base[c]));
@@ -2413,6 +2453,240 @@ module dfe_tb;
       check(run.unchecked == 0, "symbols on unknown contexts");
       check_no_drops("budget_worst");
       check_counters("budget_worst");
+    endtask
+
+
+    // Print every engine's slices and widest gap, the observed channels' unread samples and the drops of all
+    // sixteen channels
+    function void sixteen_report();
+      sixteen_reported = 1'b1;
+      for (int e = 0; e < ENGINES; e++) begin
+        slice_record own[$];
+        int longest;
+        int total;
+        real widest_gap;
+        foreach (slices[i])
+          if (slices[i].engine == e)
+            own.push_back(slices[i]);
+        if (open_slice[e] != null)
+          own.push_back(open_slice[e]);
+        longest = 0;
+        total = 0;
+        widest_gap = 0.0;
+        foreach (own[i]) begin
+          if (own[i].length > longest)
+            longest = own[i].length;
+          total += own[i].length;
+          if (i > 0 && own[i].first_ns > sixteen_settled_ns && own[i].first_ns < sixteen_offered_ns
+              && !(own[i].first_ns > worst_hold_ns[0] && own[i - 1].last_ns < worst_hold_ns[1] + 200.0)
+              && own[i].gap_cycles > widest_gap)
+            widest_gap = own[i].gap_cycles;
+        end
+        $display("RESULT engine %0d: %0d slices, longest %0d symbols, mean %0.1f, widest gap away from the hold %0.1f clk_core cycles from last to first symbol",
+                 e, own.size(), longest, real'(total) / ((own.size() > 0) ? own.size() : 1), widest_gap);
+      end
+      for (int k = 0; k < 4; k++)
+        $display("RESULT channel %0d: most unread samples at least %0d (at %0.2f us), at most %0d, exact reads up to %0d; budget %0d; %0d reads, at most %0.0f ns apart",
+                 4 * sixteen_engine + k, sixteen_peak_low[k], sixteen_peak_ns[k] / 1000.0, sixteen_peak_high[k],
+                 sixteen_peak_exact[k], UNREAD_BUDGET, sixteen_reads[k], sixteen_read_gap_ns[k]);
+      $display("RESULT drops of channels 0 to 15: %0d %0d %0d %0d  %0d %0d %0d %0d  %0d %0d %0d %0d  %0d %0d %0d %0d",
+               sixteen_drops[0], sixteen_drops[1], sixteen_drops[2], sixteen_drops[3], sixteen_drops[4],
+               sixteen_drops[5], sixteen_drops[6], sixteen_drops[7], sixteen_drops[8], sixteen_drops[9],
+               sixteen_drops[10], sixteen_drops[11], sixteen_drops[12], sixteen_drops[13], sixteen_drops[14],
+               sixteen_drops[15]);
+      $display("RESULT arrivals: at most %0d samples beyond one a cycle on a buffer, bound %0d", run.bound_peak,
+               BOUND_EXCESS);
+    endfunction
+
+    task sixteen_read_drops();
+      logic [31:0] data;
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read32(REG_DROP + 10'(c), data);
+        sixteen_drops[c] = int'(data[15:0]);
+      end
+    endtask
+
+    // Read the positions of the observed engine's channels in turn. The core takes a position between the
+    // rise of reg_req and that of reg_ack, so a read's interval runs from the request of the channel's read
+    // before it to its own acknowledge, the longest that the channel can have gone unseen. The drop flag is
+    // not read here, because a fifth read would part a channel's reads by more than 1 us.
+    task sixteen_watch();
+      logic [31:0] data;
+      real last_request[4];
+      foreach (last_request[k])
+        last_request[k] = -1.0;
+      while (!sixteen_stop) begin
+        for (int k = 0; k < 4; k++) begin
+          int c;
+          int sent_before;
+          int low;
+          int high;
+          c = 4 * sixteen_engine + k;
+          sent_before = serial[c] - base[c];
+          reg_read32(REG_POSITION + 10'(c), data);
+          if (last_request[k] >= 0.0 && run.ack_rise_time - last_request[k] > sixteen_read_gap_ns[k])
+            sixteen_read_gap_ns[k] = run.ack_rise_time - last_request[k];
+          last_request[k] = run.request_rise_time;
+          if (!data[16])
+            continue;
+          sixteen_reads[k]++;
+          low = int'(16'(sent_before - int'(data[15:0])));
+          high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+          if (low > sixteen_peak_low[k]) begin
+            sixteen_peak_low[k] = low;
+            sixteen_peak_ns[k] = $realtime;
+            if (low > UNREAD_BUDGET - 6)
+              progress($sformatf("channel %0d: at least %0d samples unread", c, low));
+          end
+          if (high > sixteen_peak_high[k])
+            sixteen_peak_high[k] = high;
+          if (low == high && low > sixteen_peak_exact[k])
+            sixteen_peak_exact[k] = low;
+        end
+      end
+    endtask
+
+    // Test: budget_worst's load on all sixteen channels at once. Every channel sends its nominal bunches, the
+    // engines' bunches in turn so that the two lanes carry them, with back-to-back bursts on its own context,
+    // and sym_ready is held low for the time allowed at the full nominal load, so that every buffer, the
+    // sequencer's queues and the merge FIFOs fill together. The register port reads the positions of one
+    // engine's channels (+observe_engine) and the drop counters of all sixteen.
+    task test_budget_sixteen();
+      real hold_ns;
+      real observe_ns;
+      real left_ns;
+      logic [31:0] data;
+      hold_ns = STALL_FULL_LOAD_NS;
+      observe_ns = 110000.0;
+      sixteen_engine = 0;
+      void'($value$plusargs("hold_ns=%f", hold_ns));
+      void'($value$plusargs("observe_ns=%f", observe_ns));
+      void'($value$plusargs("observe_engine=%d", sixteen_engine));
+      if (sixteen_engine < 0 || sixteen_engine >= ENGINES) begin
+        fail($sformatf("no engine %0d to observe", sixteen_engine));
+        return;
+      end
+      run.watchdog_ns = observe_ns + 100000.0;
+      foreach (sixteen_peak_low[k]) begin
+        sixteen_peak_low[k] = 0;
+        sixteen_peak_high[k] = 0;
+        sixteen_peak_exact[k] = 0;
+        sixteen_peak_ns[k] = 0.0;
+        sixteen_read_gap_ns[k] = 0.0;
+        sixteen_reads[k] = 0;
+      end
+      foreach (sixteen_drops[c])
+        sixteen_drops[c] = 0;
+      sixteen_reported = 1'b0;
+      sixteen_stop = 1'b0;
+      sixteen_settled_ns = 0.0;
+      sixteen_offered_ns = 1.0e12;
+      worst_hold_ns[0] = 0.0;
+      worst_hold_ns[1] = 0.0;
+
+      // A wider sample spacing, with +uniform, runs the same bursts below the nominal load
+      bring_up();
+      for (int c = 0; c < CHANNELS; c++) begin
+        void'($value$plusargs("spacing=%d", spacing[c]));
+        channel_start(c);
+      end
+      #(1000.0);
+      for (int e = 0; e < ENGINES; e++)
+        last_channel_first(e, 7);
+
+      // back-to-back bursts on every channel
+      progress($sformatf("back-to-back bursts on all sixteen channels, engine %0d's channels observed", sixteen_engine));
+      // start the bunches after a quiet tenth of a hundred cycles, so that no even sample adds to engine 0's
+      // first bunch
+      if (!$test$plusargs("uniform")) begin
+        do
+          @(posedge clk_fe);
+        while (fe_cycle[0] % 100 != 85);
+        run.bunch_all = 1'b1;
+        ready_list.delete();
+      end
+      run.traffic_on = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        next_start[c] = serial[c] + START_LEAD;
+        fork
+          worst_traffic(channel);
+        join_none
+      end
+      run.slice_watch = 1'b1;
+      sixteen_settled_ns = $realtime + 10000.0;
+      fork
+        begin
+          #(30000.0);
+          if (hold_ns > 0.0) begin
+            progress($sformatf("sym_ready low for %0.2f us", hold_ns / 1000.0));
+            worst_hold_ns[0] = $realtime;
+            run.sym_ready_mode = 2;
+            #(hold_ns);
+            run.sym_ready_mode = 0;
+            worst_hold_ns[1] = $realtime;
+            progress("sym_ready high again");
+          end
+        end
+      join_none
+      fork
+        sixteen_watch();
+      join_none
+
+      // Print the figures after the first failure of any kind, before the run ends. The watch stops first, so
+      // that the sixteen counter reads fit in the 5 us that a failing run has left.
+      fork
+        while (!sixteen_reported) begin
+          if (run.errors > 0) begin
+            sixteen_stop = 1'b1;
+            #(500.0);
+            if (!sixteen_reported) begin
+              sixteen_read_drops();
+              sixteen_report();
+            end
+          end
+          #(200.0);
+        end
+      join_none
+      #(observe_ns);
+
+      // stop offering and let the bursts end at the rate their samples arrive
+      sixteen_offered_ns = $realtime;
+      stop_traffic();
+      left_ns = 0.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        real channel_ns;
+        channel_ns = 0.0;
+        foreach (pending[c][i])
+          channel_ns += (pending[c][i].start + 2 * pending[c][i].length + 22 - serial[c]) * FE_PERIOD
+                        * spacing[c] / 10.0;
+        if (channel_ns > left_ns)
+          left_ns = channel_ns;
+      end
+      run.watchdog_ns = $realtime + left_ns + 40000.0;
+      drain(500.0, left_ns + 20000.0);
+      sixteen_stop = 1'b1;
+      #(2000.0);
+      if (!sixteen_reported) begin
+        sixteen_read_drops();
+        sixteen_report();
+      end
+      close_slices();
+      slices.delete();
+      for (int c = 0; c < CHANNELS; c++)
+        check(sixteen_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped", c, sixteen_drops[c]));
+      for (int k = 0; k < 4; k++) begin
+        check(sixteen_peak_low[k] <= UNREAD_BUDGET, $sformatf("channel %0d: at least %0d samples unread, over the budget of %0d",
+                                                              4 * sixteen_engine + k, sixteen_peak_low[k], UNREAD_BUDGET));
+        check(sixteen_read_gap_ns[k] > 0.0 && sixteen_read_gap_ns[k] <= 1000.0,
+              $sformatf("channel %0d: reads up to %0.0f ns apart, over 1 us", 4 * sixteen_engine + k,
+                        sixteen_read_gap_ns[k]));
+        check(sixteen_reads[k] > 50, $sformatf("channel %0d: only %0d position reads", 4 * sixteen_engine + k,
+                                               sixteen_reads[k]));
+      end
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("budget_sixteen");
+      check_counters("budget_sixteen");
     endtask
 
     // Test: sym_ready held low to the limit, then past it
@@ -3629,6 +3903,10 @@ module dfe_tb;
       "budget_worst": begin
         run.watchdog_ns = 250000.0;
         proc.test_budget_worst();
+      end
+      "budget_sixteen": begin
+        run.watchdog_ns = 250000.0;
+        proc.test_budget_sixteen();
       end
       "reset_all": begin
         run.watchdog_ns = 200000.0;
