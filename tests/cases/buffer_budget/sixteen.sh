@@ -38,8 +38,15 @@ for pattern in d["files"] + d["bench"]["files"]:
   echo "$here/merge_probe.sv"
 } >"$build/sixteen_files.f"
 
-# build the two-state testbench once
-if [ "$simulator" = two ]; then
+# build the two-state testbench, unless it is newer than every source
+binary="$build/sixteen_obj/Vdfe_tb"
+stale=yes
+if [ -x "$binary" ] && [ -z "$(xargs -I{} find {} -newer "$binary" <"$build/sixteen_files.f")" ]; then
+  stale=no
+fi
+if [ "$simulator" = two ] && [ $stale = no ]; then
+  echo "sixteen channels: the Verilator build is up to date"
+elif [ "$simulator" = two ]; then
   echo "sixteen channels: building the testbench with Verilator"
   verilator --binary --timing -j "${THREADS:-4}" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$build/sixteen_obj" --top-module dfe_tb -f "$build/sixteen_files.f" >"$build/sixteen_build.log" 2>&1 || {
@@ -59,7 +66,7 @@ for engine in $engines; do
   echo "sixteen channels: $simulator-state, engine $engine observed$plusargs, log in $log"
   begin=$(date +%s.%N)
   if [ "$simulator" = two ]; then
-    "$build/sixteen_obj/Vdfe_tb" +test=budget_sixteen +observe_engine=$engine $plusargs "+period_ns=$period" \
+    "$binary" +test=budget_sixteen +observe_engine=$engine $plusargs "+period_ns=$period" \
       >"$log" 2>&1 && code=0 || code=$?
   else
     $SIM_4STATE "$build/sixteen_files.f" dfe_tb 1 x +test=budget_sixteen +observe_engine=$engine $plusargs \
@@ -77,9 +84,11 @@ for engine in $engines; do
   drops=$(grep -E '^RESULT drops of channels 0 to 15:' "$log" | tail -n 1 | cut -d: -f2 | tr -s ' ')
   unread=$(grep -E '^RESULT channel [0-9]+: most unread' "$log" | awk '{print $9}' | tr '\n' ' ')
   echo "sixteen channels: merge FIFOs fullest:$merge of 8"
-  if [ $code -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
+  # the simulators may print lines of their own after the bench's verdict
+  if [ $code -eq 0 ] && [ "$(grep -E '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' "$log" \
-     && [ -n "$drops" ] && ! echo "$merge" | grep -q none; then
+     && [ -n "$drops" ] && ! echo "$drops" | grep -q '[1-9]' && ! echo "$merge" | grep -q none \
+     && [ "$(echo $unread | wc -w)" -eq 4 ]; then
     verdict=PASS
   else
     verdict="FAIL (exit $code)"
