@@ -91,3 +91,4 @@ dfe_top_release_3,dfe_top,2ddcac9,release,4,0.157,,0.059,,0,1394669,43088,"relea
 drc_extra_top_5,dfe_top,a61d1bb,drc,4,,,,,0,,,"the kit's extra DRC rules (862) on the top GDS of clock_balance_1 (sha256 c9dc6958..., the same as signoff_clean_7's): drc 3 of 3 items pass in 8269 s at 4 threads; density not checked; engine and SRAMs black boxes"
 handoff_views_5,,2ddcac9,handoff,4,,,,,0,,,"make handoff (152 s) and handoff-check (893 s) on signoff_clean_7: 28 files; abstracts 0; engine models at most 7.3 ps optimistic against flat timing"
 ci_8,,4984c70,ci,4,,,,,,,,"clean clone with empty HOME at release 1.2 and its records; .ci/run passed in 606 s"
+load16_1,dfe_top,ff793b1,bench,4,,,,,,,,"budget_sixteen: budget_worst's load on all 16 channels at once, one engine's channels observed per run (reads at most 950 ns apart); 8 forms x 4 engines pass in Verilator and four-state (64 runs) with no drop on any channel; most unread 80 of 94; merge FIFOs 8 of 8 in the 1 us hold (bench probe); region80.patch on a copy drops on 9 channels and fails; RTL unchanged"
