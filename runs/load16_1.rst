@@ -86,6 +86,10 @@ form gave the same figures after the change to the testbench as before it (at mo
 drop), so the shared burst source, which now names each channel's own engine and context, leaves that run as
 it was.
 
+The sign-off bench, whose runs share the changed testbench file, still passes:
+``signoff run signoff/dfe_top.toml -j 3 --only lock,design,bench --out build/signoff_load16_bench`` at 5830d90
+gave 17 of 17 bench items in 52 s and a throughput of 81.92 Msym/s.
+
 Not run
 -------
 
@@ -94,5 +98,5 @@ Not run
   the sustained workload was not measured again.
 * The other seven forms of ``budget_worst`` on the RTL with ``region80.patch``, and the patch with other
   engines observed.
-* Sign-off, coverage and mutants. ``budget_sixteen`` is not in the design description, so sign-off's bench
-  does not run it.
+* Coverage, mutants and the four-state runs of the design description. ``budget_sixteen`` is not in the
+  design description, so sign-off's bench does not run it.
