@@ -49,6 +49,38 @@ proc load_constraints {} {
     }
     set_scene [main_scene]
     source $::env(FLOW_RC)
+    set_kit_cut_resistances
+}
+
+# Give every via the kit's resistance for each cut
+# The platform's RC file sets Via1 to Via4 at 2 ohm and TopVia1 at 0.4, a tenth of the technology
+# LEF's, and the value goes into the database, where extraction reads it. Sign-off extracts with the
+# LEF's values, and the clock trunks reach their pins on stacks of three or four cuts, so the flow
+# read the clock branches early. The estimates and the extraction now take the LEF's values.
+proc set_kit_cut_resistances {} {
+    set file [open $::env(FLOW_TECH_LEF)]
+    set layer ""
+    set cut 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set resistances $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+        if {![info exists resistances] || ![dict exists $resistances $via]} {
+            error "setup: no resistance for $via in $::env(FLOW_TECH_LEF)"
+        }
+        set_layer_rc -via $via -resistance [expr {[dict get $resistances $via] / 1000.0}]
+    }
 }
 
 proc main_scene {} {
