@@ -18,3 +18,6 @@ MODES := func constraints/dfe_engine/func.sdc shift constraints/dfe_engine/shift
 
 # clock ports, for the clock layer rule
 CLOCK_PORTS := clk_core
+
+# ECO on the routed engine (hold on the extracted wires), which the finish stage then starts from
+ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl

@@ -49,3 +49,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.10
+
+# ECO on the routed engine: hold on the extracted wires, with routing up to Metal5
+set route_top_layer Metal5
+set eco_hold_margin 0.12

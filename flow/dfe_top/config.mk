@@ -40,6 +40,5 @@ FLOORPLAN_SCRIPTS := flow/dfe_top/floorplan.tcl flow/dfe_top/grid.tcl flow/lib/f
 PLACE_SCRIPTS := flow/dfe_top/place.tcl flow/dfe_top/scan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl
 ROUTE_SCRIPTS := flow/dfe_top/route.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl
 
-# ECO on the routed top, and a finish stage that starts from it
-ECO_SCRIPTS := flow/dfe_top/eco.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl
-FINISH_SCRIPTS := flow/dfe_top/finish.tcl
+# ECO on the routed top, which the finish stage then starts from
+ECO_SCRIPTS := flow/lib/eco.tcl flow/lib/floorplan.tcl flow/lib/clock_access.tcl

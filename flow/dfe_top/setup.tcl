@@ -35,6 +35,10 @@ set cts_cluster_size 8
 set cts_max_skew 0.30
 set hold_margin 0.10
 
+# ECO on the routed top: hold on the extracted wires, with routing up to TopMetal1
+set route_top_layer TopMetal1
+set eco_hold_margin 0.12
+
 # The engines' clock pins are delayed after the tree is built, by buffers beside each pin, until
 # the middle of an engine's insertion delay (from its timing view) lies within half a step of the
 # top's own registers' mean arrival at the slow corner. The tree builder left the engines' registers

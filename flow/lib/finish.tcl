@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 
-load_stage route
+load_stage $::env(FLOW_FINISH_FROM)
 set_propagated_clock [all_clocks]
 
 # Fill the rows with filler cells alone; decap cells break rule M1.b

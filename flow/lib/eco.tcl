@@ -1,4 +1,4 @@
-# Top ECO on the routed database
+# ECO on the routed database
 
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
@@ -81,7 +81,7 @@ repair_timing -setup -setup_margin 0.15
 # trunks are routed again on via stacks, which moves the clock arrivals. On one top a scan link
 # left that stage with its margin and reached sign-off with +0.009 ns.
 report_hold "after setup repair"
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 report_hold "after hold repair"
 report_checks -path_delay min -group_path_count 5 -scenes [lmap scene [sta::scenes] {$scene name}] \
     -format end > $flow_out/hold_ends.txt
@@ -130,7 +130,7 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $route_top_layer
 
 # A piece of a wire at a point, by kind and layer: the index of the first, or -1
 proc piece_at {pieces kind layer x y} {
@@ -271,8 +271,8 @@ for {set round 1} {$round <= 4} {incr round} {
         }
     }
     puts "eco: round $round, [dict size $others] nets beside the moved stacks routed again"
-    detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
-    stack_clock_access [clock_trunk_nets] $flow_out/drc_stack.rpt TopMetal1
+    detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $route_top_layer
+    stack_clock_access [clock_trunk_nets] $flow_out/drc_stack.rpt $route_top_layer
 }
 
 # Trunk pins that the router still reaches by a wire on Metal2 or Metal3
@@ -502,13 +502,13 @@ proc clear_stack_tracks {pins report top_layer} {
 set padded [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6]
 set left [jogging_trunk_pins [clock_trunk_nets]]
 if {[llength $left]} {
-    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt TopMetal1]
+    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt $route_top_layer]
 }
 if {[llength $left]} {
-    set left [nudge_jogging_cells $padded 12 $flow_out/drc_stack.rpt TopMetal1]
+    set left [nudge_jogging_cells $padded 12 $flow_out/drc_stack.rpt $route_top_layer]
 }
 if {[llength $left]} {
-    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt TopMetal1]
+    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt $route_top_layer]
 }
 puts "eco: [llength $left] trunk pins jog below Metal4"
 if {[llength $left]} {
@@ -516,7 +516,7 @@ if {[llength $left]} {
         [join [lmap iterm $left {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}] {, }]"
 }
 
-detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer TopMetal1
+detailed_route -output_drc $flow_out/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer $route_top_layer
 check_antennas -report_file $flow_out/antennas.rpt
 
 report_stage_timing
