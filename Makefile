@@ -133,7 +133,7 @@ $(1): $(B)/$(1)/$(1).odb
 endef
 
 FLOORPLAN_SCRIPTS ?= flow/$(LEVEL)/floorplan.tcl flow/lib/floorplan.tcl flow/lib/power.tcl flow/lib/scan.tcl
-PLACE_SCRIPTS ?= flow/lib/place.tcl flow/lib/scan.tcl
+PLACE_SCRIPTS ?= flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 CTS_SCRIPTS ?= flow/lib/clock.tcl flow/lib/clock_balance.tcl $(wildcard flow/$(LEVEL)/clock.tcl)
 ROUTE_SCRIPTS ?= flow/lib/route.tcl flow/lib/clock_access.tcl
 FINISH_SCRIPTS ?= flow/lib/finish.tcl

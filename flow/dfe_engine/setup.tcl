@@ -43,6 +43,16 @@ set place_density 0.60
 set scan_chains 8
 set scan_band 20.0
 
+
+# Spare cells: one group within reach of every logic cell, all inputs tied low
+set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_xor2_1
+                 sg13g2_mux2_2}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 7
+set spare_pitch 180.0
+set spare_reach 150.0
+set spare_halo 10.0
+
 # clock tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16

@@ -25,6 +25,15 @@ set place_density 0.60
 set scan_chains 8
 set scan_band 20.0
 
+# Spare cells: one group within reach of every logic cell, all inputs tied low
+set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_xor2_1
+                 sg13g2_mux2_2}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 7
+set spare_pitch 200.0
+set spare_reach 150.0
+set spare_halo 10.0
+
 # Clock tree
 # The tree builder balances the top's registers and SRAM clock pins against the engines' insertion
 # delay, which it reads from their timing views. The top's own skew is held to 0.3 ns, so that with

@@ -3,6 +3,7 @@
 source flow/lib/setup.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 load_stage floorplan
 pad_large_cells
@@ -24,9 +25,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 shorten_scan_links
+
+# Spare cells for metal-only fixes, among the placed and repaired logic
+place_spare_groups $spare_kinds $spare_tie_cell $spare_tie_fanout $spare_pitch $spare_reach $spare_halo
 detailed_placement
 
 check_placement
+spare_reach_report $flow_out/spares.txt
 report_design_area
 report_stage_timing
 save_stage -def
