@@ -121,6 +121,19 @@ for kind in "" _supply; do
     echo "gathered $file"
 done
 
+# The spare cells: the engine's in its own coordinates, and the top's with each engine placement's
+spare_engine=dfe_engine/dfe_engine_spares.csv
+spare_top=dfe_top/dfe_top_spares.csv
+python3 scripts/handoff/spares.py --engine-def "$build/dfe_engine/finish/finish.def" \
+    --top-def "$build/dfe_top/finish/finish.def" --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" \
+    --engine-out "$out/$spare_engine" --top-out "$out/$spare_top" || { echo "gather: spare lists failed"; exit 1; }
+for file in $spare_engine $spare_top; do
+    level=${file%%/*}
+    printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$file" "$level" "spare cell list" - \
+        "$(sha256sum "$out/$file" | cut -d' ' -f1)" "$commit" "scripts/handoff/spares.py on the finished DEF files" >> "$manifest"
+    echo "gathered $file"
+done
+
 echo "manifest: $manifest ($(($(wc -l < "$manifest") - 3)) files)"
 if [ "$rules_failed" -gt 0 ]; then
     echo "gather: $rules_failed rule reports fail"
