@@ -91,3 +91,4 @@ dfe_top_release_3,dfe_top,2ddcac9,release,4,0.157,,0.059,,0,1394669,43088,"relea
 drc_extra_top_5,dfe_top,a61d1bb,drc,4,,,,,0,,,"the kit's extra DRC rules (862) on the top GDS of clock_balance_1 (sha256 c9dc6958..., the same as signoff_clean_7's): drc 3 of 3 items pass in 8269 s at 4 threads; density not checked; engine and SRAMs black boxes"
 handoff_views_5,,2ddcac9,handoff,4,,,,,0,,,"make handoff (152 s) and handoff-check (893 s) on signoff_clean_7: 28 files; abstracts 0; engine models at most 7.3 ps optimistic against flat timing"
 ci_8,,4984c70,ci,4,,,,,,,,"clean clone with empty HOME at release 1.2 and its records; .ci/run passed in 606 s"
+timing_spread_1,,28ad500,timing,4,,,,,,,,"release 1.2 layouts of signoff_clean_7 read by scripts/timing/run_spread.sh at 3 threads: top fast hold worst 0.128 in the flow against 0.059 at sign-off, flow - sign-off +0.001 to +0.080 (median +0.043) on the 200 worst ends, +0.028 at most with the kit's cut resistances (flow databases carry Via1-4 2 ohm); clock nets 370 kohm in the flow against 1603 at sign-off; top clk_core arrivals +0.126 to +0.569 ns from the clock stage to sign-off, merge FIFO +0.487 (routed trunk +0.386, cuts +0.130); engine +0.010 to +0.118"
