@@ -34,6 +34,20 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
         read_spef -corner ${mode}_$corner $flow_out/eco_$corner.spef
     }
 }
+
+# Read the constraints again on the extracted wires, and the parasitics after them
+# The port budgets count from the mean clock arrival, which the constraints read before any wires
+# had, so on one engine the input paths read up to 0.041 ns more slack than sign-off gives. A load
+# that the constraints set is timed right only once the parasitics are read again.
+foreach {mode sdc} $::env(FLOW_MODES) {
+    read_sdc -mode $mode $sdc
+    set_propagated_clock [all_clocks]
+}
+foreach corner {slow fast} {
+    foreach {mode sdc} $::env(FLOW_MODES) {
+        read_spef -corner ${mode}_$corner $flow_out/eco_$corner.spef
+    }
+}
 file delete $flow_out/eco_nominal.spef $flow_out/eco_slow.spef $flow_out/eco_fast.spef
 
 # Note the hold slack of each scene as routed
@@ -343,12 +357,17 @@ proc stack_track_clear {inst names wires} {
 }
 
 # Move each clock cell whose trunk pin still jogs below Metal4 to the nearest free place, up to
-# reach sites either way, where its pin has a stack track clear of other nets' Metal4, and
-# route its nets again, for a few rounds. Another net's Metal4 wire on the pin's only stack
+# reach sites either way in its own row or in the two rows on either side, where its pin has a
+# stack track clear of other nets' Metal4, and route its nets again, for a few rounds. Another net's Metal4 wire on the pin's only stack
 # track makes the stacking take its stack back at every try. Returns the pins left jogging.
 proc nudge_jogging_cells {padded reach report top_layer} {
     set site [ord::microns_to_dbu 0.48]
     set block [ord::get_db_block]
+    set row_orients {}
+    foreach row [$block getRows] {
+        set row_height [[$row getBBox] dy]
+        dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
     for {set round 1} {$round <= 3} {incr round} {
         set trunks [clock_trunk_nets]
         set jogging [jogging_trunk_pins $trunks]
@@ -364,31 +383,44 @@ proc nudge_jogging_cells {padded reach report top_layer} {
             set inst [$iterm getInst]
             set wires [metal4_wires [dict create [[$iterm getNet] getName] 1]]
             lassign [$inst getLocation] x0 y0
+            set orient0 [$inst getOrient]
             set status [$inst getPlacementStatus]
             $inst setPlacementStatus PLACED
-            set chosen 0
-            for {set distance 1} {$distance <= $reach && !$chosen} {incr distance} {
-                foreach step [list $distance [expr {-$distance}]] {
-                    set x [expr {$x0 + $step * $site}]
-                    if {![place_clear $inst $x $rows 1]} {
-                        continue
-                    }
-                    $inst setLocation $x $y0
-                    if {[stack_score $inst $names] > 0 && [stack_track_clear $inst $names $wires]} {
-                        set chosen $step
-                        break
+            set chosen ""
+            foreach shift {0 1 -1 2 -2} {
+                set y [expr {$y0 + $shift * $row_height}]
+                if {![dict exists $row_orients $y]} {
+                    continue
+                }
+                $inst setOrient [dict get $row_orients $y]
+                for {set distance [expr {$shift == 0}]} {$distance <= $reach && $chosen eq ""} {incr distance} {
+                    foreach step [lsort -unique [list $distance [expr {-$distance}]]] {
+                        set x [expr {$x0 + $step * $site}]
+                        $inst setLocation $x $y
+                        if {![place_clear $inst $x $rows 1]} {
+                            continue
+                        }
+                        if {[stack_score $inst $names] > 0 && [stack_track_clear $inst $names $wires]} {
+                            set chosen [list $step $shift]
+                            break
+                        }
                     }
                 }
+                if {$chosen ne ""} {
+                    break
+                }
             }
-            $inst setLocation [expr {$x0 + $chosen * $site}] $y0
-            $inst setPlacementStatus $status
-            if {$chosen == 0} {
-                puts "clock access: no free place for [$inst getName] within $reach sites"
+            if {$chosen eq ""} {
+                $inst setOrient $orient0
+                $inst setLocation $x0 $y0
+                $inst setPlacementStatus $status
+                puts "clock access: no free place for [$inst getName] within $reach sites and two rows"
                 continue
             }
+            $inst setPlacementStatus $status
             set box [$inst getBBox]
-            dict lappend rows $y0 [list $inst [$box xMin] [$box xMax] 0 1]
-            puts "clock access: [$inst getName] moved by $chosen sites"
+            dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax] 0 1]
+            puts "clock access: [$inst getName] moved by [lindex $chosen 0] sites and [lindex $chosen 1] rows"
             foreach pin [$inst getITerms] {
                 set net [$pin getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} {
@@ -497,18 +529,108 @@ proc clear_stack_tracks {pins report top_layer} {
     return [jogging_trunk_pins [clock_trunk_nets]]
 }
 
+# Move each clock cell whose trunk pin still jogs below Metal4 to the nearest place in its row, up
+# to reach sites either way, where its pins have clear stack tracks, over ordinary cells, which the
+# legalizer then moves aside; route again every net of a cell that moved. A wide clock buffer in
+# a full row finds no free gap of its own. Returns the pins left jogging.
+proc shove_jogging_cells {padded reach report top_layer} {
+    set site [ord::microns_to_dbu 0.48]
+    set block [ord::get_db_block]
+    set trunks [clock_trunk_nets]
+    set names [trunk_name_set $trunks]
+    set rows [row_cells $padded]
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    set shoved {}
+    foreach iterm [jogging_trunk_pins $trunks] {
+        set inst [$iterm getInst]
+        if {[$inst getName] in $shoved} {
+            continue
+        }
+        set wires [metal4_wires [dict create [[$iterm getNet] getName] 1]]
+        lassign [$inst getLocation] x0 y0
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        set chosen ""
+        for {set distance 1} {$distance <= $reach && $chosen eq ""} {incr distance} {
+            foreach step [list $distance [expr {-$distance}]] {
+                set x [expr {$x0 + $step * $site}]
+                if {![place_clear $inst $x $rows 0]} {
+                    continue
+                }
+                $inst setLocation $x $y0
+                if {[stack_score $inst $names] > 0 && [stack_track_clear $inst $names $wires]} {
+                    set chosen $step
+                    break
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            $inst setLocation $x0 $y0
+            $inst setPlacementStatus $status
+            puts "clock access: no place for [$inst getName] within $reach sites, even over other cells"
+            continue
+        }
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        dict lappend rows $y0 [list $inst [$box xMin] [$box xMax] 0 1]
+        lappend shoved [$inst getName]
+        puts "clock access: [$inst getName] moved by $chosen sites over other cells"
+    }
+    if {![llength $shoved]} {
+        return [jogging_trunk_pins $trunks]
+    }
+    detailed_placement
+    foreach name $shoved {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
+
+    # route again the nets of every cell that moved
+    set reroute {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set reroute [$net getName] $net
+            }
+        }
+    }
+    puts "clock access: [dict size $reroute] nets of moved cells routed again"
+    global_route -start_incremental
+    dict for {name net} $reroute {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer Metal2 -top_routing_layer $top_layer
+    stack_clock_access [clock_trunk_nets] $report $top_layer
+    return [jogging_trunk_pins [clock_trunk_nets]]
+}
+
 # Stack the trunk pins that still jog below Metal4: first clear other nets off their stack
-# tracks, then move the cells of those left, then clear again
+# tracks, then move the cells of those left, then clear again, and last move the cells still
+# left over other cells, for up to three rounds, since each rerouting can leave new jogs
 set padded [masters_with_many_pins $::env(FLOW_LIB_FOR_PADDING) 6]
 set left [jogging_trunk_pins [clock_trunk_nets]]
-if {[llength $left]} {
+for {set round 1} {$round <= 3 && [llength $left]} {incr round} {
+    puts "eco: stacking round $round, [llength $left] trunk pins jog below Metal4"
     set left [clear_stack_tracks $left $flow_out/drc_stack.rpt $route_top_layer]
-}
-if {[llength $left]} {
-    set left [nudge_jogging_cells $padded 12 $flow_out/drc_stack.rpt $route_top_layer]
-}
-if {[llength $left]} {
-    set left [clear_stack_tracks $left $flow_out/drc_stack.rpt $route_top_layer]
+    if {[llength $left]} {
+        set left [nudge_jogging_cells $padded 40 $flow_out/drc_stack.rpt $route_top_layer]
+    }
+    if {[llength $left]} {
+        set left [clear_stack_tracks $left $flow_out/drc_stack.rpt $route_top_layer]
+    }
+    if {[llength $left]} {
+        set left [shove_jogging_cells $padded 40 $flow_out/drc_stack.rpt $route_top_layer]
+    }
 }
 puts "eco: [llength $left] trunk pins jog below Metal4"
 if {[llength $left]} {
