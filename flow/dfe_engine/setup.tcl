@@ -43,7 +43,6 @@ set place_density 0.60
 set scan_chains 8
 set scan_band 20.0
 
-
 # Spare cells: one group within reach of every logic cell, all inputs tied low
 set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_xor2_1
                  sg13g2_mux2_2}
@@ -59,6 +58,12 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set hold_margin 0.10
+
+# Trunk drivers take the next size of the list where their edge on the global routes is slower
+# than 0.25 ns at the slow corner, about the 0.15 ns that sign-off allows at clock pins at the
+# typical corner
+set cts_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_slew_limit 0.25
 
 # ECO on the routed engine: hold on the extracted wires, with routing up to Metal5
 set route_top_layer Metal5

@@ -109,6 +109,10 @@ estimate_parasitics -global_routing
 report_stage_timing
 file rename -force $flow_out/timing.txt $flow_out/global_timing.txt
 
+# Trunks with a slow edge on their global routes get a larger driver
+upsize_slow_trunks $trunks $trunk_slew_limit $cts_buffer_sizes 2
+estimate_parasitics -global_routing
+
 # Repair on the global routes
 # Slew and load first: the wires of the global routes are longer than the placement's estimate, and
 # the repairs of the clock stage left some reset nets over their limit on them.

@@ -44,6 +44,12 @@ set cts_cluster_size 8
 set cts_max_skew 0.30
 set hold_margin 0.10
 
+# Trunk drivers take the next size of the list where their edge on the global routes is slower
+# than 0.25 ns at the slow corner, about the 0.15 ns that sign-off allows at clock pins at the
+# typical corner
+set cts_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trunk_slew_limit 0.25
+
 # ECO on the routed top: hold on the extracted wires, with routing up to TopMetal1
 set route_top_layer TopMetal1
 set eco_hold_margin 0.12

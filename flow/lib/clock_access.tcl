@@ -1061,3 +1061,51 @@ proc stack_clock_access {trunks report top_layer} {
         drt::check_drc -output_file $report
     }
 }
+
+# Upsize the buffers that drive trunk nets with a slow edge, one size a round
+# The clock stage sizes the tree on placement estimates, and some trunks route at several times
+# their placed length: on one top a level-two trunk's buffer drove twice the estimated load with a
+# 0.46 ns edge at the slow corner, and the branches behind it arrived late at sign-off. On the global
+# routes each trunk driver whose edge at any load is slower than limit (ns, main scene) takes the
+# next size of the list, for up to rounds rounds. Returns the cells resized.
+proc upsize_slow_trunks {trunks limit sizes rounds} {
+    set resized {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set changed 0
+        foreach net $trunks {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $sizes] - 1} {
+                continue
+            }
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                }
+            }
+            if {$slew > $limit} {
+                set size [lindex $sizes [expr {$index + 1}]]
+                puts [format "clock access: %s on %s, edge %.3f ns, to %s" [$inst getName] [$net getName] $slew $size]
+                replace_cell [$inst getName] $size
+                lappend resized [$inst getName]
+                incr changed
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        estimate_parasitics -global_routing
+    }
+    return [lsort -unique $resized]
+}

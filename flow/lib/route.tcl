@@ -29,6 +29,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 global_route -congestion_report_file $flow_out/congestion.rpt
 estimate_parasitics -global_routing
+
+# Trunks with a slow edge on their global routes get a larger driver
+upsize_slow_trunks $trunks $trunk_slew_limit $cts_buffer_sizes 2
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_antennas -iterations 5
