@@ -342,6 +342,34 @@ violations on the layouts gathered by run ``handoff_views_5`` (clock layers, pad
 tracks).
 
 
+Spare cells and metal-only fixes
+================================
+
+Both levels hold groups of spare cells for fixes after tape-out that change only metal and vias (design
+specification, section Spare cells). The hand-off lists them, written by ``scripts/handoff/spares.py`` from the
+finished DEF files:
+
+================================  ==========================================================================
+File                              Content
+================================  ==========================================================================
+``dfe_engine_spares.csv``         the engine's spare and tie cells, in the engine's own coordinates
+``dfe_top_spares.csv``            the top's own, then those of ``u_engine0`` to ``u_engine3`` in the top's
+                                  coordinates, named by their instance path
+================================  ==========================================================================
+
+Each row gives the instance, the cell, the lower-left corner as placed (x and y in um) and the orientation.
+A fix takes a spare's inputs off its tie net, connects them and its output to the nets of the fix, and routes
+only the nets that it touched, on the frozen routed database. It is made as an ECO in the form that the
+requirements give, with its RTL change as a patch in ``eco/`` and its own sign-off configuration with a
+``[frozen]`` table, so that sign-off shows the base layers unchanged and the new netlist equal to the patched RTL.
+
+An engine fix can be made once for all four placements. The engine's abstract closes Metal1 to Metal3 over
+the block, but for a band of 10 um along its pin edge, and leaves Metal4 and Metal5 open to the top's routing.
+A fix whose new wires stay on Metal1 to Metal3, outside that band, therefore meets no wire of the top and needs
+only the engine's own checks and new views. A fix that adds or moves wires on Metal4 or Metal5, or within the
+pin band, can come too close to the top's wires over the engine, so the merged top's DRC and LVS must run
+again. Every fix keeps the reserved Metal4 tracks free.
+
 Resets
 ======
 

@@ -879,6 +879,15 @@ placement's parasitics. The engines then lie inside the top's own spread, which 
 registers arrive about 0.1 ns later at sign-off than the placement's estimate gives, more behind the merge
 FIFO's clock gates, so the engines end a little before the top's mean (run record "Engine clock pins balanced
 at the top").
+The clock stage sizes the tree on the placement's estimates, and a trunk can route at several times its
+placed length. On release 1.2's top the merge FIFO's registers arrived 0.487 ns later at sign-off than the
+clock stage had built them: the trunk ahead of them carried about twice the estimated capacitance, with a
+0.361 ns edge from an ``sg13g2_buf_4``, and the rest came from the vias that the flow timed at a tenth of their
+resistance (run record "Flow against sign-off: hold slack and clock arrivals"). The route stage of both levels
+therefore reads each trunk driver's edge on the global routes, with the kit's via resistance, and gives a
+buffer whose edge at any load is slower than 0.25 ns at the slow corner the next size, for up to two rounds,
+before its own repairs. That bound is about the 0.15 ns that sign-off allows at the clock pins at the typical
+corner.
 ``clk_fe`` and ``clk_reg`` have trees at the top only. Clock nets above the final buffer level use Metal4 and
 Metal5 only and stay off the reserved tracks. The port budgets count from the mean clock arrival at the
 registers.
@@ -889,7 +898,11 @@ stage of both levels therefore moves each clock cell by up to three sites to a p
 trunk net takes a plain via stack on a free Metal4 track, moves a clock port that lies on a reserved track by
 half a pin pitch, routes the trunk nets again from Metal4, and replaces the jogs that remain by via stacks
 (run records "Clock layer rule on the routed engine" and "Core clock through the hierarchy and clock layers at
-the top").
+the top"). After its repairs and routing, the ECO stage of both levels stacks the pins that still jog. It
+routes other nets off the pin's stack track, moves the cell up to 40 sites along its row or into one of the two
+rows on either side where a gap fits it, and last moves a cell that finds no gap over ordinary cells, which the
+legalizer then moves aside, routing again every net of a cell that moved. Each of these reroutes can leave a
+new jog elsewhere, so the stage repeats them for up to three rounds.
 
 
 Timing closure
@@ -898,31 +911,30 @@ Timing closure
 The top's stages and its sign-off read the engine through the timing models written on the parasitics of
 the engine's own whole sign-off run, one corner per session (``make handoff-models``). These are the models
 handed off, and against flat timing of the top with both netlists and each level's sign-off parasitics they
-read at most 7.3 ps more slack than flat timing on any engine pin (run ``handoff_views_5``; 5.5 ps for release 1.1 in ``handoff_views_4``). The views stage also writes models, on
-the router's extraction, which has no via resistance and no corner scaling of capacitance. Those read up to
-0.124 ns more setup slack at the engine's outputs, so a top built on them repairs against the wrong boundary.
-Extracting in the views stage as sign-off does would keep the levels independent, but the flow would then
-have to follow sign-off's extraction settings by hand, and the top would still read other files than those
-handed off. ``make signoff`` therefore signs the engine off and writes its models before the top's synthesis
-starts, which puts the engine's whole sign-off, about 45 minutes, ahead of the top. CI's early check of the
-top, which runs before any engine sign-off, reads the views stage's models.
+read at most 7.3 ps more slack than flat timing on any engine pin (run ``handoff_views_5``). The views stage
+also writes models, on the router's extraction without sign-off's corner scaling of capacitance, so a top
+built on them repairs against a slightly different boundary. ``make signoff`` therefore signs the engine off
+and writes its models before the top's synthesis starts, which puts the engine's whole sign-off ahead of the
+top. CI's early check of the top, which runs before any engine sign-off, reads the views stage's models.
 
-The route stage repairs hold to 0.10 ns on the global routes. Detailed routing, and the clock trunks routed
-again on via stacks after it, then move wire loads and clock arrivals, and on one top a scan connection left
-that stage with its margin and reached sign-off with +0.009 ns. The top's ECO stage therefore repairs hold
-again on the extracted routed wires, to the same 0.10 ns, after its setup repair. It scales the extracted
-capacitance as sign-off does, by 1.12 at the slow corner and 0.88 at the fast one. On the same routed top the
-flow then read a worst hold slack of +0.043 ns where sign-off read +0.051 ns, while the ECO's earlier timing,
-with the slow capacitance at both corners, read +0.065 ns. The margin of 0.10 ns is ten times that difference
-of 8 ps, and leaves room for the ECO's own routing, which moves the neighbours of every rerouted net. On
-release 1.1's top the ECO stage took the fast corner's worst hold from +0.052 to +0.117 ns, and sign-off read
-+0.109 ns (run ``signoff_clean_3``). On release 1.2's top the difference was larger: on the finished ECO database,
-timed as the ECO stage times it, the path from ``u_sample_ingest.g_fifo[6].g_entry[1].stored[17]`` into burst
-buffer 6's SRAM read +0.128 ns at the fast corner, and sign-off read +0.059 ns (run ``signoff_clean_7``). The data
-path agrees within 5 ps; the clock paths do not: sign-off's timing reaches the SRAM's clock pin 0.110 ns later
-and the launching register 0.044 ns later, the difference growing along the ``clk_fe`` tree's branches below its
-root (0.04 ns at ``clkbuf_2_2_0_clk_fe`` alone). The margin of 0.10 ns therefore does not cover every path, and
-sign-off's hold check stays the judge.
+Every stage times vias with the technology LEF's resistance for each cut (20 ohm on Via1 to Via4, 4 ohm on
+TopVia1), as sign-off's extraction does. The platform's RC file sets a tenth of these values and writes them
+into the database, and up to release 1.2 the flow timed the clock trunks, which reach their pins on stacks of
+three or four cuts, too early. On release 1.2's top the ECO stage's timing read the worst hold path, into burst
+buffer 6's SRAM, at +0.128 ns at the fast corner and sign-off at +0.059 ns; with the kit's cut values the flow
+read +0.069 ns, and over the 200 worst endpoints of each scene the flow then read at most 0.020 ns more hold
+slack than sign-off at the top and 0.014 ns at the engine (run record "Flow against sign-off: hold slack and
+clock arrivals"). The ECO stage reads the constraints again once the wires are extracted, because the port
+budgets count from the clock arrivals that the constraints find when they are read.
+
+Both levels repair hold three times: at the clock stage on the placement's estimates and at the route stage on
+the global routes, each to 0.10 ns, and in the ECO stage on the extracted routed wires, to 0.12 ns, after its
+setup repair. The ECO stage scales the extracted capacitance as sign-off does, by 1.12 at the slow corner and
+0.88 at the fast one. Its margin covers the goal of 0.08 ns at sign-off and in flat timing, the flow's remaining
+difference from sign-off (0.020 ns), and the routing of the ECO's own changes, which moves the neighbours of
+every rerouted net (0.009 ns on release 1.2's top, rounded up to 0.02 ns). Flat timing reads hold inside a block
+a few picoseconds worse than the block's own sign-off, which the rounding also covers. The release record
+gives the worst hold that the ECO stage read and that sign-off and flat timing read on the same layout.
 
 In mode ``shift`` one tester clock drives the three trees, and sign-off holds every port register within 3% of
 the 40 ns period of their mean. The ``clk_core`` tree, which balances the top's registers against the engines'
@@ -941,6 +953,52 @@ outputs. A chain changes clock domain or enters an engine only through a lockup 
 chain ends on the first stage of a synchronizer. ``scan_en`` is timed in mode ``shift`` and gets a buffer
 tree.
 
+
+Spare cells
+===========
+
+Each level holds spare cells for metal-only fixes after tape-out. They serve no function of this release,
+and a fix that uses them is made as an ECO in the form that the requirements give (a script on the frozen
+database, with the RTL change as a patch in ``eco/``). A group holds the cells that the small fixes of these
+units need, such as inverting a condition, adding a term to an enable or choosing between two values:
+
+===============  =====  ========================================================
+Cell             Count  Use
+===============  =====  ========================================================
+sg13g2_inv_2     2      inverter
+sg13g2_nand2_2   1      two-input NAND
+sg13g2_nor2_2    1      two-input NOR
+sg13g2_a21oi_2   1      and-or-invert
+sg13g2_xor2_1    1      XOR
+sg13g2_mux2_2    1      two-input multiplexer
+sg13g2_tielo     2      ties the group's 13 inputs low, at most 7 each
+===============  =====  ========================================================
+
+The outputs are left open. The Liberty fanout limit of 8 also holds for the tie cells. Group G holds
+``spare_G_0`` to ``spare_G_6`` in the order of the table, the tie cells ``spare_G_tie0`` and ``spare_G_tie1``,
+and the tie nets ``spare_G_low0`` and ``spare_G_low1``. Every spare cell, tie cell and tie net is marked
+dont_touch, so no repair uses, resizes or removes them.
+
+The placement stage adds the groups after its setup repair, before the last legalization. Each group goes to
+the point of a square grid nearest the first logic cell that has no group within 150 um, or onto that cell
+where the point falls on an SRAM, an engine or a blockage (with a 10 um halo). The pitch is 180 um in the
+engine and 200 um at the top, below 150 um times the square root of two, so every logic cell placed at that
+stage has a group within 150 um. The stage reports the farthest logic cell in ``place/spares.txt``. The
+engine's groups are the same in all four placements, because the engine is hardened once. The count follows
+the spread of each level's logic, so the top, whose logic lies in channels across a large die, needs more
+groups for its cells than the engine. The release record gives the groups and cells of each level.
+
+The spares are left out of the synthesized cell count, which they never enter, and counted in the placed
+cells, the utilization, the power and the leakage, which the release record gives with and without them.
+They obey the three manufacturability rules as any other cell: a spare with six or more pins gets its padding,
+their tie nets are routed off the reserved Metal4 tracks, and they carry no clock.
+
+There are no spare flip-flops. A spare flop with its clock and reset tied would be an unclocked register to
+the timer's setup check and to sign-off's constraint check, and a scan flop left off the chains breaks the
+floorplan target that every flop is on a chain. Clocked from a nearby leaf and stitched into a chain, it would
+add sinks to the clock tree, change the chains and their lockup latches, and put into the layout registers
+that the RTL does not have, which the equivalence and RTL checks would have to be told about. A fix that
+needs a new register therefore needs new base layers.
 
 Build warnings
 ==============
