@@ -1,9 +1,12 @@
 #!/usr/bin/env bash
 # Equivalence proof of a mutant
 #
-# Usage: tools/mutant_proof.sh LEVEL PATCH FOLDER [BUDGET_S]
+# Usage: tools/mutant_proof.sh LEVEL PATCH FOLDER [BUDGET_S] [ENVIRONMENT.sv]
 # Run from the repository root. LEVEL is dfe_top or dfe_engine. FOLDER must be
-# a real path (no symbolic link), outside the repository.
+# a real path (no symbolic link), outside the repository. ENVIRONMENT (engine only) is a module
+# of the same name as its file that holds the level and limits its inputs, for a
+# mutant that differs only under inputs that the interface rules out; it then
+# stands as the top of both designs. JOB_EXTRA adds lines to both jobs.
 
 set -euo pipefail
 
@@ -11,6 +14,9 @@ level=$1
 patch_file=$(readlink -f "$2")
 work=$3
 budget=${4:-1800}
+environment=${5:+$(readlink -f "$5")}
+top=$level
+[ -n "$environment" ] && top=$(basename "$environment" .sv)
 threads=${THREADS:-4}
 root=$PWD
 
@@ -41,7 +47,8 @@ case $level in
     rtl_list() {
       { printf '%s\n' "$1"/common/dfe_sin_pkg.sv "$1"/common/dfe_pkg.sv "$1"/common/sram_1p_256x64.sv \
           "$1"/common/clock_gate.sv "$1"/common/sync_reset.sv
-        ls "$1"/engine/*.sv | sort; } | tr '\n' ' '
+        ls "$1"/engine/*.sv | sort
+        [ -z "$environment" ] || echo "$environment"; } | tr '\n' ' '
     }
     ;;
   *)
@@ -50,14 +57,14 @@ case $level in
     ;;
 esac
 job_template=$root/tools/eqcheck_mutant_${level#dfe_}.yaml
-for file in "${libs[@]}" "$job_template"; do
+for file in "${libs[@]}" "$job_template" ${environment:+"$environment"}; do
   [ -f "$file" ] || { echo "missing $file"; exit 1; }
 done
 
 # Write the reference of an RTL folder
 write_ref() {
   local rtl=$1 out=$2
-  gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") --threads "$threads" \
+  gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") --threads "$threads" \
     --findings "$out.found" -o "$out" $(rtl_list "$rtl") > "$out.log" 2>&1 \
     || { tail -20 "$out.log"; exit 1; }
 }
@@ -72,7 +79,9 @@ run_job() {
   cp -r "$work/build/$level/synth/stages" "$folder/in/stages"
   sed -e "s|@LIBS@|$(printf "'%s', " "${libs[@]}" | sed 's/, $//')|" \
       -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+      -e "s|^\(verilog_design[12]_top:\).*|\1 '$top'|" \
       "$job_template" > "$folder/job.yaml"
+  [ -z "${JOB_EXTRA:-}" ] || printf '%s\n' "$JOB_EXTRA" >> "$folder/job.yaml"
   local status=0
   (cd "$folder" && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$?
   grep -E 'Verdict|diagnosis' "$folder/eqcheck.log" | cut -c1-400
@@ -81,14 +90,14 @@ run_job() {
 }
 
 # Apply the mutant to a copy of the RTL
-echo "== $(basename "$patch_file"): RTL copy in $work"
+echo "== $(basename "$patch_file"): RTL copy in $work${environment:+, top $top}"
 rm -rf "$work/rtl" "$work/build" && mkdir -p "$work"
 cp -r "$root/rtl" "$work/rtl"
 patch -s -d "$work" -p1 < "$patch_file"
 
 # Synthesize the mutant as the flow does
 echo "== synthesis of the mutant"
-make -s -C "$root" synth LEVEL="$level" THREADS="$threads" BUILD="$work/build" \
+make -s -C "$root" synth LEVEL="$level" TOP="$top" THREADS="$threads" BUILD="$work/build" \
   ENGINE_VIEWS="$engine_views" RTL="$(rtl_list "$work/rtl")" > "$work/synth.log" 2>&1 \
   || { tail -20 "$work/synth.log"; exit 1; }
 
