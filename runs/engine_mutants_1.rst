@@ -88,7 +88,9 @@ budget at 2,009 s, and no run was found in which the designs part. The checker s
 that no reset sets take values chosen after the reset. A second run did so through ``JOB_EXTRA`` (the job line
 is in ``tools/mutant_proof_verdicts.txt``), with 2 threads and a budget of 2,400 s. It gave no answer either, at
 1,621 s. It found the 21 registers of entry 4 on another clock, with the inverter as the one suspect, and runs
-in which they differ from the design's, but no run in which a port showed it. A proof needs a relation that
+in which they differ from the design's, but no run in which a port showed it. A third run searched only for
+registers moved like gates (through ``JOB_EXTRA``, 4 threads), which does not fit this mutant: it ended at once
+with no answer, saying that the registers are not the design's moved like gates. A proof needs a relation that
 bounds the FIFO count by the sender's credits less the samples and credits in flight, a sum over registers of
 both modules. Mutant 29 is therefore not proved and stays a listed survivor with the reasoning above.
 
@@ -144,6 +146,8 @@ and the bench and window scripts ran at 1 thread beside the first proof of 29 at
     THREADS=2 tools/mutant_proof.sh dfe_engine tests/cases/mutants/engine_3_bit12.patch $B/mutproof/run_3_bit12 900
     THREADS=2 JOB_EXTRA=... tools/mutant_proof.sh dfe_engine tests/cases/mutants/engine_29.patch \
         $B/mutproof/run_29_chosen 2400 tests/cases/mutants/engine_sample_sender.sv
+    THREADS=4 JOB_EXTRA=... tools/mutant_proof.sh dfe_engine tests/cases/mutants/engine_29.patch \
+        $B/mutproof/run_29_moved 2400 tests/cases/mutants/engine_sample_sender.sv
     THREADS=1 tests/cases/mutants/engine_bench.sh tests/cases/mutants/engine_3_bit12.patch
     THREADS=1 tests/cases/mutants/engine_bench.sh tests/cases/mutants/engine_3.patch
     THREADS=1 tests/cases/mutants/engine_bench.sh tests/cases/mutants/engine_29.patch
@@ -158,7 +162,7 @@ Not done
 
 * No testbench change was made, because by the readings above neither mutant can be caught within the
   specification, so the bench time is unchanged (2.36 s of simulation for the eight runs).
-* Mutant 29 has no proof. The checker was tried with two settings of the same environment. A proof by hand
+* Mutant 29 has no proof. The checker was tried with three settings of the same environment. A proof by hand
   of the credit bound, or a sequential proof with an invariant given as a hint, was not attempted.
 * The sample window simulation covers one instance of the FIFO, at the design's 16 entries, with random moves
   rather than the control's own sequence.

@@ -91,4 +91,4 @@ dfe_top_release_3,dfe_top,2ddcac9,release,4,0.157,,0.059,,0,1394669,43088,"relea
 drc_extra_top_5,dfe_top,a61d1bb,drc,4,,,,,0,,,"the kit's extra DRC rules (862) on the top GDS of clock_balance_1 (sha256 c9dc6958..., the same as signoff_clean_7's): drc 3 of 3 items pass in 8269 s at 4 threads; density not checked; engine and SRAMs black boxes"
 handoff_views_5,,2ddcac9,handoff,4,,,,,0,,,"make handoff (152 s) and handoff-check (893 s) on signoff_clean_7: 28 files; abstracts 0; engine models at most 7.3 ps optimistic against flat timing"
 ci_8,,4984c70,ci,4,,,,,,,,"clean clone with empty HOME at release 1.2 and its records; .ci/run passed in 606 s"
-engine_mutants_1,dfe_engine,466bb62,proof,4,,,,,,,,"engine survivors 3 and 29 of the default draw: 3 proved equal to the design from reset (exit 0); 29 no answer at 2009 s and 1621 s behind a credit-keeping sample sender (exit 2); known difference beside 3 found (exit 1) and failed 8 of 8 bench runs; window simulation 0 differences within the credits; bench 8 of 8, 2.36 s; mutants 28 of 30 and 20 of 20 (survivors 3, 29)"
+engine_mutants_1,dfe_engine,466bb62,proof,4,,,,,,,,"engine survivors 3 and 29 of the default draw: 3 proved equal to the design from reset (exit 0); 29 no answer in three settings behind a credit-keeping sample sender (exit 2 at 2009 s, 1621 s and at once); known difference beside 3 found (exit 1) and failed 8 of 8 bench runs; window simulation 0 differences within the credits; bench 8 of 8, 2.36 s; mutants 28 of 30 and 20 of 20 (survivors 3, 29)"
