@@ -126,6 +126,7 @@ spare_engine=dfe_engine/dfe_engine_spares.csv
 spare_top=dfe_top/dfe_top_spares.csv
 python3 scripts/handoff/spares.py --engine-def "$build/dfe_engine/finish/finish.def" \
     --top-def "$build/dfe_top/finish/finish.def" --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" \
+    --liberty "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
     --engine-out "$out/$spare_engine" --top-out "$out/$spare_top" || { echo "gather: spare lists failed"; exit 1; }
 for file in $spare_engine $spare_top; do
     level=${file%%/*}

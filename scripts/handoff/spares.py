@@ -29,6 +29,37 @@ def read_sizes(lef_paths):
     return sizes
 
 
+def read_leakage(path):
+    """Each cell's leakage in pW from a Liberty file (cell_leakage_power, library unit 1pW)."""
+    leakage = {}
+    cell = None
+    with open(path) as lib:
+        for line in lib:
+            match = re.match(r'\s*leakage_power_unit\s*:\s*"?1pW"?', line)
+            if match:
+                unit_ok = True
+            match = re.match(r'\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+            match = re.match(r"\s*cell_leakage_power\s*:\s*([0-9.eE+-]+)", line)
+            if match and cell and cell not in leakage:
+                leakage[cell] = float(match.group(1))
+    if "unit_ok" not in locals():
+        sys.exit(f"spares: {path} does not give leakage in 1pW")
+    return leakage
+
+
+def summary(title, rows, sizes, leakage):
+    missing = sorted({c[1] for c in rows if c[1] not in sizes or (leakage is not None and c[1] not in leakage)})
+    if missing:
+        sys.exit(f"spares: no size or leakage for {', '.join(missing)}")
+    area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in rows)
+    text = f"spares: {title}: {len(rows)} cells, {area:.1f} um2"
+    if leakage is not None:
+        text += f", leakage {sum(leakage[c[1]] for c in rows) / 1e6:.4f} uW"
+    print(text)
+
+
 def read_def(path):
     """Units, die size and the placed components of a DEF file."""
     with open(path) as handle:
@@ -87,6 +118,7 @@ def main():
     parser.add_argument("--engine-master", default="dfe_engine")
     parser.add_argument("--engine-out", required=True)
     parser.add_argument("--top-out", required=True)
+    parser.add_argument("--liberty", help="Liberty file whose leakage the summary adds up")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -110,6 +142,10 @@ def main():
         placed += [place_in(c, sizes[c[1]], host) for c in engine_spares]
     write(args.top_out, "spare cells of dfe_top and of each dfe_engine placement, in the top's coordinates",
           placed)
+    leakage = read_leakage(args.liberty) if args.liberty else None
+    summary("engine", engine_spares, sizes, leakage)
+    summary("top's own", top_spares, sizes, leakage)
+    summary("block, with four engines", placed, sizes, leakage)
     print(f"spares: {len(engine_spares)} in the engine, {len(top_spares)} in the top, "
           f"{len(hosts)} engine placements, {len(placed)} listed in the top's coordinates")
 
