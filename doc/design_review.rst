@@ -189,3 +189,67 @@ written for it, and the fix is in the design specification and the RTL.
      - ``budget_worst`` (``tests/cases/buffer_budget/run.sh``, eight forms; run records Buffer budget at the
        full nominal load, Idle gap at a change of slice and Engine gap fix in the RTL), ``stalls`` of the
        engine testbench (all 16 credits out)
+
+Release 1.3 review
+==================
+
+The plan of release 1.3 (spare cells, the flow's timing of the clock trees against sign-off's, and the full
+nominal load on all sixteen channels) was checked in the same way before the work began. Each row is a case
+that broke the plan as first written, with the fix taken and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - A spare scan flop with its clock and reset tied and kept off the chains fails the floorplan target
+       that every flop is on a chain, is an unclocked register to the timer's setup check and to sign-off's
+       constraint check, and if placed before stitching may head a chain and give its lockup latch a tied
+       clock.
+     - high
+     - The spares are gates and tie cells only, placed after the chains are stitched; a fix that needs a new
+       register needs new base layers (design specification, Spare cells).
+     - sign-off's structure, equivalence, constraint, slack and clock checks on trial layouts of both levels
+       with spares, then the whole runs of release 1.3 (``signoff_clean_8``)
+   * - 19
+     - A trial metal-only fix that connects a spare into a net changes the function without an RTL patch, so
+       the RTL and equivalence checks fail, while a check of frozen base layers and LVS would pass a fix that
+       is logically wrong, on a reserved Metal4 track, or short of hold. An engine fix on Metal4 or Metal5 can
+       short against the top's routing over the engine, which the engine alone never checks.
+     - high
+     - No trial fix lands. A metal-only fix is made as an ECO in the required form when one is asked for, and
+       the integration notes name the layers that an engine fix may use without a new check of the top.
+     - none: a written choice (integration notes, Spare cells and metal-only fixes)
+   * - 20
+     - Launch and capture clocks can each be 10 ps off in opposite directions, with the data path's 5 ps on
+       top, so a flow margin of 0.10 ns gives about 0.075 ns at sign-off. The engine had no hold repair on
+       its routed wires (+0.072 ns at sign-off in release 1.2).
+     - high
+     - The flow times vias with the kit's resistance, both levels repair hold on the extracted routed wires,
+       and the margin of 0.12 ns is derived from the measured spread per endpoint plus an allowance for the
+       routing after the repair (design specification, Timing closure).
+     - ``timing_spread_1`` (release 1.2), ``timing_spread_2`` and ``release_1_3`` (sign-off and flat timing)
+   * - 21
+     - The tree and the engines' balancing are built on placement estimates, and the top's registers arrived
+       0.039 to 0.352 ns later at sign-off, most behind clock gates. Agreement on the finished database alone
+       leaves that growth, and the skew near 0.59 ns.
+     - high
+     - The flow times vias with the kit's resistance at every stage, and the route stage upsizes trunk
+       drivers whose edge on the global routes is slow. The clock stage's arrivals are compared with
+       sign-off's per group and gated branch.
+     - ``timing_spread_1`` and ``timing_spread_2`` (clock stage against sign-off), ``release_1_3`` (skew)
+   * - 22
+     - With sixteen channels polled through the 50 MHz register port, each channel's position is read about
+       every 4 us while the last 24 words fill in about 2.3 us, so peaks are missed. A source driven at the
+       interface's arrival bound can bunch about 100 samples, which the buffer budget does not cover.
+     - high
+     - The source is ``budget``'s nominal bunches staggered across the eight buffers; one engine's four
+       channels are read at most 950 ns apart in each run, four runs cover all sixteen, and every run reports
+       all sixteen channels' drops.
+     - ``budget_sixteen`` (``tests/cases/buffer_budget/sixteen.sh``, eight forms, both simulators;
+       ``load16_1``)

@@ -255,6 +255,14 @@ nothing. Holds of 2 and 3 us there also lost no sample, with up to 88 words unre
 samples (run record Engine gap fix in the RTL). The workload figures above, 46 to 76 words and the holds of
 3.5 and 4 us, were measured before the engine's change-over was shortened and have not been measured again.
 
+With all sixteen channels at the full nominal load and a 1 us hold, the testbench run ``budget_sixteen`` dropped
+nothing on any channel in its eight forms and both simulators, reached at most 80 unread words on a channel,
+at a burst end with ``sym_ready`` high, and filled every engine's merge FIFO (8 of 8 entries) during the hold
+(run record Buffer budget on all sixteen channels). These figures hold for samples that arrive in the
+nominal bunches, ten a channel in every hundred ``clk_fe`` cycles, with the channels of different buffers
+staggered. The arrival bound above also allows bunches of many more samples on one channel, which the buffer
+budget of the design specification does not cover.
+
 
 Registers
 =========

@@ -568,6 +568,11 @@ cycles apart over a burst end in its default form. In the eight forms of the run
 RTL" the most unread samples of a channel is 71 of the 94 words, with no drop. While bursts are offered at these
 loads no slice reaches 47 symbols, so the worst interval above was not produced by the testbench. The design before that change idled 28 cycles at a change of slice and failed
 ``budget_worst`` with 110 unread samples and 17 dropped (run record Buffer budget at the full nominal load).
+The ``budget_sixteen`` run puts the load of ``budget_worst`` on all sixteen channels at once, with the engines'
+bunches in turn across the eight buffers, and reads one engine's four channels at most 950 ns apart in each of
+four runs. In its eight forms and both simulators no channel drops a sample, a channel holds at most 80 of the
+94 words, and every merge FIFO fills during the hold, a figure that a testbench probe gives because no register
+does (run record Buffer budget on all sixteen channels).
 
 
 Ingress estimator
