@@ -248,6 +248,7 @@ scan-shift:
 # SRAMs come from their own views; the engine's timing views are left out.
 FLAT_LIBS_SLOW = $(KIT_LIB_SLOW) $(filter-out $(PARTITION_LIBS_SLOW),$(MACRO_LIBS_SLOW))
 FLAT_LIBS_FAST = $(KIT_LIB_FAST) $(filter-out $(PARTITION_LIBS_FAST),$(MACRO_LIBS_FAST))
+FLAT_LIBS_TYP = $(KIT_LIB_TYP) $(filter-out $(PARTITION_LIBS_TYP),$(MACRO_LIBS_TYP))
 FLAT_MODES = $(join $(addsuffix =,$(filter-out %.sdc,$(MODES))),$(filter %.sdc,$(MODES)))
 FLAT_INPUTS = --netlist $(SIGNOFF_OUT)/layout/final.v --netlist $(ENGINE_OUT)/layout/final.v \
   $(foreach l,$(FLAT_LIBS_SLOW),--lib-slow $(l)) $(foreach l,$(FLAT_LIBS_FAST),--lib-fast $(l)) \

@@ -81,20 +81,21 @@ handoff-lef:
 	@tail -2 $(HANDOFF_CHECKS)/top_lef.rpt
 
 # The top timed with the engine's hand-off Liberty and flat, from the sign-off
-# outputs of both levels, in each mode at the slow and fast corners
+# outputs of both levels, in each mode at the slow, fast and typical corners
 handoff-timing:
 	+$(MAKE) --no-print-directory LEVEL=dfe_top handoff-boundary
 
-BOUNDARY_SCENES := func_slow func_fast shift_slow shift_fast
+BOUNDARY_SCENES := func_slow func_fast func_typ shift_slow shift_fast shift_typ
 BOUNDARY_TABLES := $(foreach v,model flat,$(foreach s,$(BOUNDARY_SCENES),$(HANDOFF_CHECKS)/boundary_$(v)_$(s).tsv))
 boundary_mode = $(word 1,$(subst _, ,$(1)))
 boundary_corner = $(word 2,$(subst _, ,$(1)))
-boundary_spef = $(SIGNOFF_OUT)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
-boundary_libs = $(if $(filter slow,$(1)),$(FLAT_LIBS_SLOW),$(FLAT_LIBS_FAST))
+boundary_pvt = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,typ_1p20V_25C))
+boundary_spef = $(SIGNOFF_OUT)/parasitics/$(call boundary_pvt,$(1)).spef
+boundary_libs = $(if $(filter slow,$(1)),$(FLAT_LIBS_SLOW),$(if $(filter fast,$(1)),$(FLAT_LIBS_FAST),$(FLAT_LIBS_TYP)))
 # the engine's Liberty under test; MODEL_DIR=build/dfe_engine/views gives the flow's own
 MODEL_DIR ?= $(HANDOFF)/dfe_engine
-boundary_engine_lib = $(MODEL_DIR)/dfe_engine_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
-boundary_engine_spef = $(ENGINE_OUT)/parasitics/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+boundary_engine_lib = $(MODEL_DIR)/dfe_engine_$(call boundary_pvt,$(1)).lib
+boundary_engine_spef = $(ENGINE_OUT)/parasitics/$(call boundary_pvt,$(1)).spef
 boundary_inputs = --sdc constraints/dfe_top/$(call boundary_mode,$(1)).sdc --mode $(call boundary_mode,$(1)) \
   --corner $(call boundary_corner,$(1)) --spef $(call boundary_spef,$(call boundary_corner,$(1))) \
   $(foreach l,$(call boundary_libs,$(call boundary_corner,$(1))),--lib $(l))
