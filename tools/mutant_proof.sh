@@ -4,6 +4,12 @@
 # Usage: tools/mutant_proof.sh LEVEL PATCH FOLDER [BUDGET_S]
 # Run from the repository root. LEVEL is dfe_top or dfe_engine. FOLDER must be
 # a real path (no symbolic link), outside the repository.
+#
+# UNIT=MODULE proves a unit of the top on its own ports instead, and BOXES="M .."
+# keeps those modules as boxes compared at their pins. Either one makes the
+# proof stronger than one at the top's ports, because the unit's inputs or the
+# boxes' outputs are then free. Both synthesize with gatesyn alone, since the
+# flow builds only whole levels.
 
 set -euo pipefail
 
@@ -30,7 +36,8 @@ case $level in
     rtl_list() {
       { ls "$1"/common/*_pkg.sv | sort
         ls "$1"/common/*.sv | grep -v '_pkg\.sv$' | sort
-        ls "$1"/top/*.sv | sort; } | tr '\n' ' '
+        ls "$1"/top/*.sv | sort
+        [ -z "${BOXES:-}" ] || ls "$1"/engine/*.sv | sort; } | tr '\n' ' '
     }
     ;;
   dfe_engine)
@@ -49,7 +56,16 @@ case $level in
     exit 2
     ;;
 esac
+unit=${UNIT:-$level}
+boxes=${BOXES:-}
 job_template=$root/tools/eqcheck_mutant_${level#dfe_}.yaml
+if [ "$unit" != "$level" ]; then
+  job_template=$root/tools/eqcheck_mutant_$unit.yaml
+  libs=("${libs[0]}" "${libs[1]}" "${libs[2]}")
+elif [ -n "$boxes" ]; then
+  libs=("${libs[0]}" "${libs[1]}" "${libs[2]}")
+fi
+box_options=$(for box in $boxes; do printf -- '--blackbox %s ' "$box"; done)
 for file in "${libs[@]}" "$job_template"; do
   [ -f "$file" ] || { echo "missing $file"; exit 1; }
 done
@@ -57,7 +73,7 @@ done
 # Write the reference of an RTL folder
 write_ref() {
   local rtl=$1 out=$2
-  gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") --threads "$threads" \
+  gatesyn ref --top "$unit" $box_options $(printf -- '--lib %s ' "${libs[@]}") --threads "$threads" \
     --findings "$out.found" -o "$out" $(rtl_list "$rtl") > "$out.log" 2>&1 \
     || { tail -20 "$out.log"; exit 1; }
 }
@@ -71,7 +87,7 @@ run_job() {
   cp "$work/build/$level/synth/synth.v" "$folder/in/net.v"
   cp -r "$work/build/$level/synth/stages" "$folder/in/stages"
   sed -e "s|@LIBS@|$(printf "'%s', " "${libs[@]}" | sed 's/, $//')|" \
-      -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+      -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" -e "s|'dfe_top'|'$unit'|g" \
       "$job_template" > "$folder/job.yaml"
   local status=0
   (cd "$folder" && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$?
@@ -86,11 +102,19 @@ rm -rf "$work/rtl" "$work/build" && mkdir -p "$work"
 cp -r "$root/rtl" "$work/rtl"
 patch -s -d "$work" -p1 < "$patch_file"
 
-# Synthesize the mutant as the flow does
+# Synthesize the mutant as the flow does, or a unit or boxed top with gatesyn alone
 echo "== synthesis of the mutant"
-make -s -C "$root" synth LEVEL="$level" THREADS="$threads" BUILD="$work/build" \
-  ENGINE_VIEWS="$engine_views" RTL="$(rtl_list "$work/rtl")" > "$work/synth.log" 2>&1 \
-  || { tail -20 "$work/synth.log"; exit 1; }
+if [ "$unit" = "$level" ] && [ -z "$boxes" ]; then
+  make -s -C "$root" synth LEVEL="$level" THREADS="$threads" BUILD="$work/build" \
+    ENGINE_VIEWS="$engine_views" RTL="$(rtl_list "$work/rtl")" > "$work/synth.log" 2>&1 \
+    || { tail -20 "$work/synth.log"; exit 1; }
+else
+  mkdir -p "$work/build/$level/synth"
+  gatesyn --top "$unit" $box_options $(printf -- '--lib %s ' "${libs[@]}") \
+    --lef "$kit/lef/sg13g2_tech.lef" --lef "$kit/lef/sg13g2_stdcell.lef" --threads "$threads" --same-polarity \
+    --stages "$work/build/$level/synth/stages" -o "$work/build/$level/synth/synth.v" \
+    $(rtl_list "$work/rtl") > "$work/synth.log" 2>&1 || { tail -20 "$work/synth.log"; exit 1; }
+fi
 
 # References of the design and of the mutant
 echo "== references"
