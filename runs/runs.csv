@@ -92,4 +92,4 @@ drc_extra_top_5,dfe_top,a61d1bb,drc,4,,,,,0,,,"the kit's extra DRC rules (862) o
 handoff_views_5,,2ddcac9,handoff,4,,,,,0,,,"make handoff (152 s) and handoff-check (893 s) on signoff_clean_7: 28 files; abstracts 0; engine models at most 7.3 ps optimistic against flat timing"
 ci_8,,4984c70,ci,4,,,,,,,,"clean clone with empty HOME at release 1.2 and its records; .ci/run passed in 606 s"
 load16_1,dfe_top,ff793b1,bench,4,,,,,,,,"budget_sixteen: budget_worst's load on all 16 channels at once, one engine's channels observed per run (reads at most 950 ns apart); 8 forms x 4 engines pass in Verilator and four-state (64 runs) with no drop on any channel; most unread 80 of 94; merge FIFOs 8 of 8 in the 1 us hold (bench probe); region80.patch on a copy drops on 9 channels and fails; RTL unchanged"
-top_mutants_3,dfe_top,4b72e7f,proof,4,,,,,,,,"survivors 26 102 108 (26 101 107 of the earlier draw) read again, no test possible by the reading; equivalence on the sequencer alone (102 108) and on the top with 16 boxes (26): none decided (exit 2, 1420 to 1703 s); probe over the 12 runs reaches none of the three changes and fails on 3 patches; --only lock,design,bench,mutants 29 of 30 and 18 of 20, bench 17 of 17, 81.92 Msym/s; RTL and testbench unchanged"
+top_mutants_3,dfe_top,4b72e7f,proof,4,,,,,,,,"survivors 26 102 108 (26 101 107 of the earlier draw) read again, no test possible by the reading; equivalence on the sequencer alone (102 108) and on the top with 16 boxes (26): none decided (exit 2, 1356 to 1703 s; 108 also with unset registers chosen after reset); probe over the 12 runs reaches none of the three changes and fails on 3 patches; --only lock,design,bench,mutants 29 of 30 and 18 of 20, bench 17 of 17, 81.92 Msym/s; RTL and testbench unchanged"

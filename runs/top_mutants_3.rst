@@ -91,7 +91,10 @@ Number   Design                        Job ``design``          Checker's account
 
 An earlier form of the 108 job, run by hand on the sequencer with 4 threads and a budget of 1,200 s, also
 ended with no answer at 1,136 s (101 points differ with registers paired, no run found in which the designs
-part). The jobs of 26 and 102 ran side by side with 2 threads each. The checker's lines are kept in
+part). After the sign-off run the 108 job was run once more by hand, with 4 threads, a budget of 1,500 s and
+the registers that no reset sets left free to start as the checker chooses after the reset, as its account
+suggested. A pass there would have said less than a proof from reset, and it gave no answer either (spent at
+1,411 s, 102 points differ with registers paired). The jobs of 26 and 102 ran side by side with 2 threads each. The checker's lines are kept in
 ``tools/mutant_proof_verdicts.txt``. In each job the checker located the mutated logic, but it found no
 relation between the registers that holds after every step, which these mutants need: the mutated register
 of 26 does hold other values than the design's, and 102 and 108 need an invariant of the sequencer's queues
@@ -166,6 +169,6 @@ Not done
 --------
 
 No test was added, so the testbench's run list, its time and the workload's throughput figure are those of
-4b72e7f. No proof ended: the jobs ran once each, with budgets of 1,500 to 1,800 s, and neither the whole top nor
-a second form of the job, such as one that lets registers without a reset start alike, was tried again. The open tools' model checkers were not
+4b72e7f. No proof ended: the jobs ran once each, with budgets of 1,500 to 1,800 s, the whole top was not tried again,
+and only 108 was tried in a second form of the job. The open tools' model checkers were not
 tried on these mutants in this examination. The probe was run in Verilator only.
