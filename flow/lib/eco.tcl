@@ -356,6 +356,19 @@ proc stack_track_clear {inst names wires} {
     return 1
 }
 
+# Places where a clock cell has stood while its pin still jogged
+# The stack planner can accept a place where the router then jogs again, and a cell moved back
+# and forth between two such places for every round on one top; a place once tried is not taken
+# again.
+set tried_places {}
+proc note_place {inst x y} {
+    dict lappend ::tried_places [$inst getName] [list $x $y]
+}
+proc tried_place {inst x y} {
+    set name [$inst getName]
+    return [expr {[dict exists $::tried_places $name] && [list $x $y] in [dict get $::tried_places $name]}]
+}
+
 # Move each clock cell whose trunk pin still jogs below Metal4 to the nearest free place, up to
 # reach sites either way in its own row or in the two rows on either side, where its pin has a
 # stack track clear of other nets' Metal4, and route its nets again, for a few rounds. Another net's Metal4 wire on the pin's only stack
@@ -383,6 +396,7 @@ proc nudge_jogging_cells {padded reach report top_layer} {
             set inst [$iterm getInst]
             set wires [metal4_wires [dict create [[$iterm getNet] getName] 1]]
             lassign [$inst getLocation] x0 y0
+            note_place $inst $x0 $y0
             set orient0 [$inst getOrient]
             set status [$inst getPlacementStatus]
             $inst setPlacementStatus PLACED
@@ -396,6 +410,9 @@ proc nudge_jogging_cells {padded reach report top_layer} {
                 for {set distance [expr {$shift == 0}]} {$distance <= $reach && $chosen eq ""} {incr distance} {
                     foreach step [lsort -unique [list $distance [expr {-$distance}]]] {
                         set x [expr {$x0 + $step * $site}]
+                        if {[tried_place $inst $x $y]} {
+                            continue
+                        }
                         $inst setLocation $x $y
                         if {![place_clear $inst $x $rows 1]} {
                             continue
@@ -419,6 +436,7 @@ proc nudge_jogging_cells {padded reach report top_layer} {
             }
             $inst setPlacementStatus $status
             set box [$inst getBBox]
+            note_place $inst {*}[$inst getLocation]
             dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax] 0 1]
             puts "clock access: [$inst getName] moved by [lindex $chosen 0] sites and [lindex $chosen 1] rows"
             foreach pin [$inst getITerms] {
@@ -551,13 +569,14 @@ proc shove_jogging_cells {padded reach report top_layer} {
         }
         set wires [metal4_wires [dict create [[$iterm getNet] getName] 1]]
         lassign [$inst getLocation] x0 y0
+        note_place $inst $x0 $y0
         set status [$inst getPlacementStatus]
         $inst setPlacementStatus PLACED
         set chosen ""
         for {set distance 1} {$distance <= $reach && $chosen eq ""} {incr distance} {
             foreach step [list $distance [expr {-$distance}]] {
                 set x [expr {$x0 + $step * $site}]
-                if {![place_clear $inst $x $rows 0]} {
+                if {[tried_place $inst $x $y0] || ![place_clear $inst $x $rows 0]} {
                     continue
                 }
                 $inst setLocation $x $y0
@@ -575,6 +594,7 @@ proc shove_jogging_cells {padded reach report top_layer} {
         }
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
+        note_place $inst {*}[$inst getLocation]
         dict lappend rows $y0 [list $inst [$box xMin] [$box xMax] 0 1]
         lappend shoved [$inst getName]
         puts "clock access: [$inst getName] moved by $chosen sites over other cells"
