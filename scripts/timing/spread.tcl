@@ -4,10 +4,11 @@ source flow/lib/setup.tcl
 source flow/lib/clock_access.tcl
 
 # The reading: database (cts, route or finish), parasitics (estimate, global_route, flow, kit_cuts or
-# signoff), corner
+# signoff), corner (slow, fast, or both in one session as the ECO stage reads them)
 set database $::env(SPREAD_DB)
 set parasitics $::env(SPREAD_RC)
 set corner $::env(SPREAD_CORNER)
+set corners [expr {$corner eq "both" ? {slow fast} : [list $corner]}]
 set out_dir [expr {[info exists ::env(SPREAD_OUT)] ? $::env(SPREAD_OUT) : "$flow_build/spread"}]
 set signoff_dir [expr {[info exists ::env(SPREAD_SIGNOFF)] ? $::env(SPREAD_SIGNOFF) : "[file dirname $flow_build]/signoff"}]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
@@ -21,8 +22,25 @@ if {[info exists ::env(SPREAD_RESIZE)] && $::env(SPREAD_RESIZE) ne ""} {
 append tag _$corner
 puts "spread: $flow_level, $database database, $parasitics parasitics, $corner corner"
 
-# Load the database with the scenes of one corner, as the stages behind the clock tree do
+# Note the cut resistances that the database carries, which the flow's stages saved
+proc cut_resistances {} {
+    set cuts {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "CUT"} {
+            dict set cuts [$layer getName] [$layer getResistance]
+        }
+    }
+    return $cuts
+}
+proc note_cuts {title} {
+    puts "spread: cut resistances $title [join [lmap {name ohms} [cut_resistances] {format "%s %g" $name $ohms}] {, }] ohm"
+}
 read_db $flow_build/$database/$database.odb
+set tech [ord::get_db_tech]
+set saved_cuts [cut_resistances]
+note_cuts "in the database"
+
+# Load the scenes of the corners, as the stages behind the clock tree do
 read_libraries
 set ::clock_tree_built 1
 foreach {mode sdc} $::env(FLOW_MODES) {
@@ -31,20 +49,24 @@ foreach {mode sdc} $::env(FLOW_MODES) {
 }
 set scenes {}
 foreach {mode sdc} $::env(FLOW_MODES) {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $corner])
-    lappend scenes ${mode}_$corner
+    foreach scene_corner $corners {
+        define_scene ${mode}_$scene_corner -mode $mode -liberty $::env(FLOW_LIBS_[string toupper $scene_corner])
+        lappend scenes ${mode}_$scene_corner
+    }
 }
 set_scene [lindex $scenes 0]
 source $::env(FLOW_RC)
 
-# Note the cut resistances that the database carries
-set tech [ord::get_db_tech]
-puts "spread: cut resistances [join [lmap layer [$tech getLayers] {
-    if {[$layer getType] ne "CUT"} continue
-    format "%s %g" [$layer getName] [$layer getResistance]
-}] {, }] ohm"
+# Time the vias as the database's own stages did
+# The platform's RC file sets its own cut values. The release 1.2 flow kept them, a tenth of the
+# kit's, and later flows set the kit's after it and save those, so the saved values serve both.
+foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    set_layer_rc -via $via -resistance [expr {[dict get $saved_cuts $via] / 1000.0}]
+}
+note_cuts "as timed"
 
-# Time the wires
+# Time the wires; the parasitics files of each corner, to read again after the constraints
+set spef_files {}
 switch $parasitics {
     estimate {
         set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -54,12 +76,10 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     flow - kit_cuts {
-        # The kit's cut resistances, which the platform's RC settings overwrite in the database
+        # The kit's cut resistances, from the technology LEF
         if {$parasitics eq "kit_cuts"} {
-            foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-                [$tech findLayer $layer] setResistance $ohms
-            }
-            puts "spread: cut resistances set to the kit's values"
+            set_kit_cut_resistances
+            note_cuts "set to the kit's"
         }
         set_extraction_rules_file $::env(FLOW_RCX)
         extract_parasitics -for_timing
@@ -75,37 +95,51 @@ switch $parasitics {
         set file [open $nominal]
         set text [read $file]
         close $file
-        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $capacitance_scale $corner] PF" text]} {
-            error "spread: no capacitance unit of 1 PF in $nominal"
+
+        # Scale the capacitance as sign-off does at each corner
+        foreach scene_corner $corners {
+            set scaled_text $text
+            if {![regsub -line {^\*C_UNIT 1 PF$} $scaled_text "*C_UNIT [dict get $capacitance_scale $scene_corner] PF" scaled_text]} {
+                error "spread: no capacitance unit of 1 PF in $nominal"
+            }
+            set scaled $out_dir/${tag}_$scene_corner.spef
+            set file [open $scaled w]
+            puts -nonewline $file $scaled_text
+            close $file
+            dict set spef_files $scene_corner $scaled
         }
-        set scaled $out_dir/$tag.spef
-        set file [open $scaled w]
-        puts -nonewline $file $text
-        close $file
-        foreach scene $scenes {
-            read_spef -corner $scene $scaled
-        }
-        file delete $scaled
     }
     signoff {
-        set spef $signoff_dir/$flow_level/parasitics/[dict get $corner_names $corner].spef
-        foreach scene $scenes {
-            read_spef -corner $scene $spef
+        foreach scene_corner $corners {
+            dict set spef_files $scene_corner $signoff_dir/$flow_level/parasitics/[dict get $corner_names $scene_corner].spef
         }
     }
     default {
         error "spread: parasitics $parasitics is none of estimate, global_route, flow, kit_cuts, signoff"
     }
 }
+proc read_parasitics {} {
+    foreach {mode sdc} $::env(FLOW_MODES) {
+        dict for {scene_corner spef} $::spef_files {
+            read_spef -corner ${mode}_$scene_corner $spef
+        }
+    }
+}
+read_parasitics
 
-# Read the constraints again on the wires, as sign-off does, so that the port budgets count from
-# the mean clock arrival with wires. The flow's stages read them before their parasitics.
+# Read the constraints again on the wires, and the parasitics after them, as the ECO stage and
+# sign-off do, so that the port budgets count from the mean clock arrival with wires. The flow's
+# earlier stages read them before their parasitics.
 if {$reread} {
     foreach {mode sdc} $::env(FLOW_MODES) {
         read_sdc -mode $mode $sdc
         set_propagated_clock [all_clocks]
     }
-    puts "spread: constraints read again on the wires"
+    read_parasitics
+    puts "spread: constraints and parasitics read again on the wires"
+}
+if {$parasitics in {flow kit_cuts}} {
+    file delete {*}[dict values $spef_files]
 }
 
 # Try other sizes of clock cells on the same wires: pairs of instance and cell
@@ -125,6 +159,25 @@ foreach scene $scenes {
     }
     close $file
     puts "spread: $scene, [llength $ends] hold and removal ends"
+}
+
+# Write the worst hold path to each named endpoint in each scene, with every stage's load and slew
+set path_ends [expr {[info exists ::env(SPREAD_PATHS)] ? $::env(SPREAD_PATHS) : {}}]
+if {[llength $path_ends]} {
+    set file [open $out_dir/$tag.paths.txt w]
+    foreach scene $scenes {
+        foreach name $path_ends {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "spread: no pin $name for a path report"
+            }
+            with_output_to_variable text [list report_checks -path_delay min -scenes $scene -to $pin \
+                -fields {capacitance slew} -digits 4]
+            puts $file "== $scene $name\n$text"
+        }
+    }
+    close $file
+    puts "spread: hold paths to [llength $path_ends] endpoints"
 }
 
 # The branch of a clock pin: the clock gate that drives it through buffers and inverters, or

@@ -65,7 +65,7 @@ def read_gates(path):
     with open(need(path)) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
-            gates[fields[0]] = {
+            gates[fields[0].replace(chr(92), "")] = {
                 "master": fields[1], "nets": int(fields[2]), "buffers": int(fields[3]),
                 "clk": float(fields[4] or "nan"), "gclk": float(fields[5] or "nan"),
                 "slew": float(fields[6]), "cap": float(fields[7]), "wire_cap": float(fields[8]),
@@ -89,55 +89,93 @@ def spread(values):
 def hold_section(args, out):
     print("Hold slack per endpoint, flow against sign-off (ns)", file=out)
     print(f"the worst {WORST} hold and removal ends of sign-off's run, read on the finished database:", file=out)
-    print("  flow: the router's extraction with the database's cut resistances, C x 1.12 / 0.88, as the ECO stage", file=out)
-    print("  kit: the same with the kit's cut resistances; kit+sdc: and the constraints read again on the wires", file=out)
+    print("  flow+sdc: as the ECO stage times it, both corners in one session, the router's extraction with the", file=out)
+    print("    database's cut resistances, C x 1.12 / 0.88, the constraints and parasitics read again on the wires", file=out)
+    print("  flow: the same one corner a session, the constraints read before the wires", file=out)
+    print("  kit: flow with the kit's cut resistances; kit+sdc: and the constraints read again on the wires", file=out)
     print("  spef: sign-off's SPEF read by the router's timer, the constraints read on it", file=out)
-    print("  flow - sign-off = cuts (flow - kit) + ports (kit - kit+sdc) + extraction (kit+sdc - spef)"
+    print("  flow+sdc - sign-off = cuts and session (flow+sdc - kit+sdc) + extraction (kit+sdc - spef)"
           " + timer (spef - sign-off)", file=out)
+    print("  flow - sign-off = cuts (flow - kit) + ports (kit - kit+sdc) + extraction + timer", file=out)
     print(file=out)
-    names = {"flow": "flow", "kit": "kit_cuts", "kit+sdc": "kit_cuts_reread", "spef": "signoff"}
+    names = {"flow+sdc": ("flow_reread", "both"), "flow": ("flow", None), "kit": ("kit_cuts", None),
+             "kit+sdc": ("kit_cuts_reread", None), "spef": ("signoff", None)}
     summary = []
     for corner, name in CORNERS.items():
         for mode in MODES:
             scene = f"{mode}_{corner}"
-            readings = {label: read_hold(os.path.join(args.spread, f"finish_{rc}_{corner}.{scene}.hold.tsv"))
-                        for label, rc in names.items()}
+            readings = {label: read_hold(os.path.join(args.spread, f"finish_{rc}_{session or corner}.{scene}.hold.tsv"))
+                        for label, (rc, session) in names.items()}
             run = read_signoff_hold(os.path.join(args.signoff, mode, name, "sta.tsv"))
             worst = sorted(run, key=lambda key: (run[key], key))[:WORST]
             for label, slacks in readings.items():
                 missing = [key for key in worst if key not in slacks]
                 if missing:
                     fail(f"{scene}: {len(missing)} of the worst ends lack a {label} reading, first {missing[0]}")
-            flow, kit, fixed, spef = (readings[label] for label in names)
+            eco, flow, kit, fixed, spef = (readings[label] for label in names)
             parts = {
+                "flow+sdc - sign-off": [eco[key] - run[key] for key in worst],
+                "  cuts and session": [eco[key] - fixed[key] for key in worst],
+                "  extraction": [fixed[key] - spef[key] for key in worst],
+                "  timer": [spef[key] - run[key] for key in worst],
                 "flow - sign-off": [flow[key] - run[key] for key in worst],
                 "  cuts": [flow[key] - kit[key] for key in worst],
                 "  ports": [kit[key] - fixed[key] for key in worst],
-                "  extraction": [fixed[key] - spef[key] for key in worst],
-                "  timer": [spef[key] - run[key] for key in worst],
                 "kit - sign-off": [kit[key] - run[key] for key in worst],
                 "kit+sdc - sign-off": [fixed[key] - run[key] for key in worst]}
             worsts = [min(run.values())] + [min(readings[label].values()) for label in names]
             summary.append((scene, worsts, {label: spread(values) for label, values in parts.items()}))
+            args.worst_hold[scene] = (worsts[0], worsts[1], max(parts["flow+sdc - sign-off"]))
             print(f"{scene}: worst hold, sign-off {worsts[0]:.3f}, "
                   + ", ".join(f"{label} {value:.3f}" for label, value in zip(names, worsts[1:])), file=out)
             for label, values in parts.items():
                 low, middle, high = spread(values)
                 print(f"  {label:<20} min {low:+.3f} median {middle:+.3f} max {high:+.3f}", file=out)
-            print("  worst ends (sign-off, flow, kit, kit+sdc, spef; flow - sign-off):", file=out)
+            print("  worst ends (sign-off, flow+sdc, flow, kit, kit+sdc, spef; flow+sdc - sign-off):", file=out)
             for key in worst[:5]:
-                print(f"    {run[key]:.3f} {flow[key]:.3f} {kit[key]:.3f} {fixed[key]:.3f} {spef[key]:.3f} "
-                      f"{flow[key] - run[key]:+.3f} {key[0]} {key[1]}", file=out)
-            print("  largest flow - sign-off among them:", file=out)
-            for key in sorted(worst, key=lambda key: (run[key] - flow[key], key))[:5]:
-                print(f"    {run[key]:.3f} {flow[key]:.3f} {kit[key]:.3f} {fixed[key]:.3f} {spef[key]:.3f} "
-                      f"{flow[key] - run[key]:+.3f} {key[0]} {key[1]}", file=out)
+                print(f"    {run[key]:.3f} {eco[key]:.3f} {flow[key]:.3f} {kit[key]:.3f} {fixed[key]:.3f} {spef[key]:.3f} "
+                      f"{eco[key] - run[key]:+.3f} {key[0]} {key[1]}", file=out)
+            print("  largest flow+sdc - sign-off among them:", file=out)
+            for key in sorted(worst, key=lambda key: (run[key] - eco[key], key))[:5]:
+                print(f"    {run[key]:.3f} {eco[key]:.3f} {flow[key]:.3f} {kit[key]:.3f} {fixed[key]:.3f} {spef[key]:.3f} "
+                      f"{eco[key] - run[key]:+.3f} {key[0]} {key[1]}", file=out)
+            print("  smallest flow+sdc - sign-off among them:", file=out)
+            for key in sorted(worst, key=lambda key: (eco[key] - run[key], key))[:3]:
+                print(f"    {run[key]:.3f} {eco[key]:.3f} {flow[key]:.3f} {kit[key]:.3f} {fixed[key]:.3f} {spef[key]:.3f} "
+                      f"{eco[key] - run[key]:+.3f} {key[0]} {key[1]}", file=out)
             print(file=out)
-    print("scene       worst: sign-off flow kit kit+sdc spef | min/median/max of " + ", ".join(
+    print("scene       worst: sign-off " + " ".join(names) + " | min/median/max of " + ", ".join(
         label.strip() for label in summary[0][2]), file=out)
     for scene, worsts, parts in summary:
         text = " | ".join(" ".join(f"{value:+.3f}" for value in part) for part in parts.values())
         print(f"{scene:<11} {' '.join(f'{value:.3f}' for value in worsts)} | {text}", file=out)
+    print(file=out)
+
+
+def eco_section(args, out):
+    """The ECO stage's own last reading against the finished database and sign-off."""
+    last = {}
+    with open(need(args.eco)) as file:
+        for line in file:
+            match = re.match(r"^(.+) (\S+) hold (-?[0-9.]+)$", line.strip())
+            if not match:
+                fail(f"unparsed line in {args.eco}: {line.strip()}")
+            if match.group(1) == "after hold repair":
+                last[match.group(2)] = float(match.group(3))
+    missing = [scene for scene in args.worst_hold if scene not in last]
+    if missing:
+        fail(f"no reading after hold repair of {', '.join(missing)} in {args.eco}")
+    print("The ECO stage's last reading (after hold repair) against the finished database and sign-off, worst"
+          " hold (ns)", file=out)
+    print("scene        ECO    finished flow+sdc  sign-off | ECO - sign-off  ECO - finished (routing after the"
+          " repair)  largest flow+sdc - sign-off", file=out)
+    for scene, (signoff, finished, largest) in args.worst_hold.items():
+        print(f"{scene:<11} {last[scene]:6.3f}  {finished:6.3f}            {signoff:6.3f}   | {last[scene] - signoff:+.3f}"
+              f"          {last[scene] - finished:+.3f}                                  {largest:+.3f}", file=out)
+    spread_part = max(value[2] for value in args.worst_hold.values())
+    routing_part = max(last[scene] - value[1] for scene, value in args.worst_hold.items())
+    print(f"goal 0.080 + largest flow+sdc - sign-off {spread_part:+.3f} + routing after the repair {routing_part:+.3f}"
+          f" = {0.080 + spread_part + routing_part:.3f}", file=out)
     print(file=out)
 
 
@@ -201,6 +239,21 @@ def clock_section(args, out):
         for row in rows:
             print(f"{row[0][:46]:<46} {row[1]:5d} | {row[2]:6.3f} {row[3]:6.3f} {row[4]:6.3f} | {row[5]:6.3f} {row[6]:6.3f} "
                   f"{row[7]:6.3f} | {row[8]:+.3f} = {row[9]:+.3f} {row[10]:+.3f} {row[11]:+.3f} {row[12]:+.3f}", file=out)
+        # each clock's own register and memory pins, without the block pins
+        for clock in sorted({key[1] for key in common}):
+            keys = [key for key in common if key[1] == clock and " pin" not in clocks["finish_signoff"][key][0]]
+            if not keys:
+                continue
+            growth = [clocks["finish_signoff"][key][2] - base[key][2] for key in keys]
+            low, middle, high = spread(growth)
+            stage = [base[key] for key in keys]
+            final = [clocks["finish_signoff"][key] for key in keys]
+            print(f"{clock} own pins {len(keys)}: clock stage {min(v[1] for v in stage):.3f} "
+                  f"{statistics.fmean(v[2] for v in stage):.3f} {max(v[2] for v in stage):.3f} spread "
+                  f"{max(v[2] for v in stage) - min(v[1] for v in stage):.3f} | sign-off {min(v[1] for v in final):.3f} "
+                  f"{statistics.fmean(v[2] for v in final):.3f} {max(v[2] for v in final):.3f} spread "
+                  f"{max(v[2] for v in final) - min(v[1] for v in final):.3f} | growth per pin min {low:+.3f} "
+                  f"median {middle:+.3f} max {high:+.3f}", file=out)
         totals = [statistics.fmean(clocks[reading][key][2] for key in common) for reading in readings]
         print(f"all pins: mean {totals[0]:.3f} at the clock stage, {totals[4]:.3f} at sign-off, growth "
               f"{totals[4] - totals[0]:+.3f} = {totals[1] - totals[0]:+.3f} netlist + {totals[2] - totals[1]:+.3f} routed"
@@ -355,11 +408,15 @@ def main():
     parser.add_argument("--show", action="append", default=[], help="also show the gates whose name holds this")
     parser.add_argument("--clock", default="clk_core", help="clock of the gates to show")
     parser.add_argument("--variant", action="append", default=[], help="LABEL=FOLDER of a reading with resized cells")
+    parser.add_argument("--eco", help="the ECO stage's hold.txt")
     args = parser.parse_args()
+    args.worst_hold = {}
     out = sys.stdout
     print(f"{args.level}: flow against sign-off", file=out)
     print(file=out)
     hold_section(args, out)
+    if args.eco:
+        eco_section(args, out)
     clock_section(args, out)
     trace_section(args, out)
     nets_section(args, out)
