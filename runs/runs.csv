@@ -94,3 +94,4 @@ ci_8,,4984c70,ci,4,,,,,,,,"clean clone with empty HOME at release 1.2 and its re
 load16_1,dfe_top,ff793b1,bench,4,,,,,,,,"budget_sixteen: budget_worst's load on all 16 channels at once, one engine's channels observed per run (reads at most 950 ns apart); 8 forms x 4 engines pass in Verilator and four-state (64 runs) with no drop on any channel; most unread 80 of 94; merge FIFOs 8 of 8 in the 1 us hold (bench probe); region80.patch on a copy drops on 9 channels and fails; RTL unchanged"
 timing_spread_1,,28ad500,timing,4,,,,,,,,"release 1.2 layouts of signoff_clean_7 read by scripts/timing/run_spread.sh at 3 threads: top fast hold worst 0.128 in the flow against 0.059 at sign-off, flow - sign-off +0.001 to +0.080 (median +0.043) on the 200 worst ends, +0.028 at most with the kit's cut resistances (flow databases carry Via1-4 2 ohm); clock nets 370 kohm in the flow against 1603 at sign-off; top clk_core arrivals +0.126 to +0.569 ns from the clock stage to sign-off, merge FIFO +0.487 (routed trunk +0.386, cuts +0.130); engine +0.010 to +0.118"
 engine_mutants_1,dfe_engine,466bb62,proof,4,,,,,,,,"engine survivors 3 and 29 of the default draw: 3 proved equal to the design from reset (exit 0); 29 no answer in three settings behind a credit-keeping sample sender (exit 2 at 2009 s, 1621 s and at once); known difference beside 3 found (exit 1) and failed 8 of 8 bench runs; window simulation 0 differences within the credits; bench 8 of 8, 2.36 s; mutants 28 of 30 and 20 of 20 (survivors 3, 29)"
+timing_spread_2,,3de6eff,timing,4,,,,,,,,"release 1.3 layouts of the clean build of be08366 read by scripts/timing/run_spread.sh at 3 threads (databases carry the kit's cuts, Via1-4 20 ohm): ECO-stage reading - sign-off on the 200 worst ends top -0.004 to +0.024 (fast func -0.001 to +0.014), engine -0.004 to +0.013 (fast -0.002 to +0.004); ECO stage's last hold reading 0.146 top, 0.125 engine against sign-off 0.146, 0.124; margin parts 0.08 + 0.024 + 0.004 within 0.12; top clk_core own pins -0.022 to +0.226 from clock stage to sign-off (median +0.089), spread 0.292 to 0.407; engine -0.061 to +0.015; route stage upsized 2 top trunk drivers; release 1.2 re-read gave timing_spread_1's files unchanged"
