@@ -96,3 +96,4 @@ timing_spread_1,,28ad500,timing,4,,,,,,,,"release 1.2 layouts of signoff_clean_7
 engine_mutants_1,dfe_engine,466bb62,proof,4,,,,,,,,"engine survivors 3 and 29 of the default draw: 3 proved equal to the design from reset (exit 0); 29 no answer in three settings behind a credit-keeping sample sender (exit 2 at 2009 s, 1621 s and at once); known difference beside 3 found (exit 1) and failed 8 of 8 bench runs; window simulation 0 differences within the credits; bench 8 of 8, 2.36 s; mutants 28 of 30 and 20 of 20 (survivors 3, 29)"
 top_mutants_3,dfe_top,4b72e7f,proof,4,,,,,,,,"survivors 26 102 108 (26 101 107 of the earlier draw) read again, no test possible by the reading; equivalence on the sequencer alone (102 108) and on the top with 16 boxes (26): none decided (exit 2, 1356 to 1703 s; 108 also with unset registers chosen after reset); probe over the 12 runs reaches none of the three changes and fails on 3 patches; --only lock,design,bench,mutants 29 of 30 and 18 of 20, bench 17 of 17, 81.92 Msym/s; RTL and testbench unchanged"
 timing_spread_2,,3de6eff,timing,4,,,,,,,,"release 1.3 layouts of the clean build of be08366 read by scripts/timing/run_spread.sh at 3 threads (databases carry the kit's cuts, Via1-4 20 ohm): ECO-stage reading - sign-off on the 200 worst ends top -0.004 to +0.024 (fast func -0.001 to +0.014), engine -0.004 to +0.013 (fast -0.002 to +0.004); ECO stage's last hold reading 0.146 top, 0.125 engine against sign-off 0.146, 0.124; margin parts 0.08 + 0.024 + 0.004 within 0.12; top clk_core own pins -0.022 to +0.226 from clock stage to sign-off (median +0.089), spread 0.292 to 0.407; engine -0.061 to +0.015; route stage upsized 2 top trunk drivers; release 1.2 re-read gave timing_spread_1's files unchanged"
+signoff_clean_8,both,be08366,signoff,4,-0.417,-0.452,0.146,,0,,,"clean clone make signoff THREADS=8 SIGNOFF_FLAGS=--record stopped with exit 2 after 5237 s: engine SIGNOFF PASS (29); top SIGNOFF FAIL on slack, scan_out[2] -0.417 ns in func (4.0 ns outside budget, 3.6 mm from engine 3) and a sequencer path -0.024 ns; skew 0.430/0.214 ns; scan ports budgeted at 40% of their period in func from a67f7ce; the run of a67f7ce stopped when its top kept one clock jog (fixed in e556745)"
