@@ -4,7 +4,8 @@ Flow against sign-off on release 1.3: hold slack and clock arrivals
 Release 1.3 acts on the findings of run ``timing_spread_1``. Every stage times vias with the kit's cut
 resistances, the ECO stage runs at both levels, repairs hold to 0.12 ns on the extracted routed wires and reads
 the constraints again after extraction, and the route stage gives slow trunk drivers the next buffer size. This
-record repeats the measurement of ``timing_spread_1`` on the release 1.3 layouts. Over sign-off's 200 worst hold
+record repeats the measurement of ``timing_spread_1`` on the layouts of run ``signoff_clean_8``, the first clean
+build of release 1.3's flow. Over sign-off's 200 worst hold
 endpoints of each scene, the finished database timed as the ECO stage times it now reads -0.004 to +0.024 ns
 more slack than sign-off at the top (+0.001 to +0.080 on release 1.2) and -0.004 to +0.013 ns at the engine. At
 the fast corner, which binds, the ECO stage's own last reading equals sign-off's worst hold within 0.001 ns at
@@ -16,8 +17,11 @@ gives them.
 Method
 ------
 
-The layouts are those of the clean build of release 1.3 at commit be08366 (``make signoff`` in an empty build
-folder): each level's ``cts/cts.odb`` and ``finish/finish.odb``, the engine's ``route/route.odb``, each level's
+The layouts are those of run ``signoff_clean_8``, the clean build of commit be08366 (``make signoff`` in an
+empty build folder). Its engine is byte for byte release 1.3's (finished DEF ``4688d2a9...``, GDS
+``ad678f34...``, run ``signoff_clean_9``). Its top is not: release 1.3 budgets the scan ports in ``func``
+differently and stacks one more jogging clock pin (``runs/signoff_clean_8.rst``), and this top failed setup at
+``scan_out[2]``, which the hold and clock figures below do not depend on. From that build: each level's ``cts/cts.odb`` and ``finish/finish.odb``, the engine's ``route/route.odb``, each level's
 ``route/route.log`` and ``eco/hold.txt``, sign-off's SPEF files and per-endpoint tables
 (``signoff/LEVEL/timing/MODE/CORNER/sta.tsv``), and the engine's abstract and hand-off timing models, copied
 into a build folder of their own. The scripts are in ``scripts/timing`` (commit 3de6eff), and these commands
@@ -250,11 +254,13 @@ their timing models, which come from sign-off's parasitics, so that error does n
 Not done
 --------
 
-Flat timing was not run on these layouts, so the goal of 0.08 ns in flat timing and the skew through the
-hierarchy were not measured here. The typical corner was not read. The spread is measured on sign-off's 200 worst
+Flat timing was not run by these scripts. The project's flat timing and clock insertion checks of
+``signoff_clean_8`` itself read hold +0.355 ns slow and +0.134 ns fast and a skew through the hierarchy of
+0.430 ns slow and 0.214 ns fast on these layouts (``runs/signoff_clean_8.rst``); those of release 1.3 are in
+its release record. The typical corner was not read. The spread is measured on sign-off's 200 worst
 endpoints of each scene. The routing allowance compares worst endpoints only, since the ECO stage keeps no
 slack per endpoint after its repair. The top's route stage view on global routes was not read (its
 ``route.odb`` was not copied). Hold paths were reported for two endpoints of each level only (``SPREAD_PATHS``),
 in one-off readings outside ``run_spread.sh``. The top's sign-off run of this build fails its slack check on
 setup at the slow corner (-0.024 ns from ``u_burst_sequencer.turn_copy[1]`` to ``plan_ready[1]``, and
--0.417 ns at the output ``scan_out[2]`` from engine 3), which this record does not examine. Its hold checks pass.
+-0.417 ns at the output ``scan_out[2]`` from engine 3), which ``runs/signoff_clean_8.rst`` diagnoses. Its hold checks pass.
