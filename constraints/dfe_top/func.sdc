@@ -20,15 +20,12 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] ports.sdc]
 
 # scan ports
-# They carry only the shift path here, which mode shift budgets at 40% of its period each way. No
-# budget of the specification applies in func, so they get the same share of the period of the clock
-# they are timed against: the inputs the front-end clock of the flops where the chains start, the
-# outputs the core clock of the engines where they end. The chains end in engine 3, about 3.6 mm of
-# wire from the scan outputs on the south edge. Releases up to 1.2 gave both 4.0 ns, and on one top
-# scan_out[2] then missed setup by 0.417 ns at the slow corner in func.
-set_input_delay {*}$fe_outside -max 3.906 [get_ports {scan_in[*]}]
+# They carry only the shift path here, which mode shift budgets. No budget of the specification
+# applies in func, so they get the descriptors' 4.0 ns, the inputs against the front-end clock of the
+# flops where the chains start, the outputs against the core clock of the engines where they end.
+set_input_delay {*}$fe_outside -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$fe_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 2.92 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # front end to core
