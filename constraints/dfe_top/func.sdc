@@ -21,8 +21,9 @@ source [file join [file dirname [info script]] ports.sdc]
 
 # scan ports
 # They carry only the shift path here, which mode shift budgets. No budget of the specification
-# applies in func, so they get the descriptors' 4.0 ns, the inputs against the front-end clock of the
-# flops where the chains start, the outputs against the core clock of the engines where they end.
+# applies in func, and sign-off's constraint check takes at least 4.0 ns outside for such ports, so
+# they get 4.0 ns, the inputs against the front-end clock of the flops where the chains start, the
+# outputs against the core clock of the engines where they end.
 set_input_delay {*}$fe_outside -max 4.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$fe_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 4.0 [get_ports {scan_out[*]}]
