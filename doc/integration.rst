@@ -345,9 +345,10 @@ tracks).
 Spare cells and metal-only fixes
 ================================
 
-Both levels hold groups of spare cells for fixes after tape-out that change only metal and vias (design
-specification, section Spare cells). The hand-off lists them, written by ``scripts/handoff/spares.py`` from the
-finished DEF files:
+The flow places groups of spare cells in both levels for fixes after tape-out that change only metal and vias
+(design specification, section Spare cells). Release 1.2, which these notes describe, was built before that and
+holds none; the next release will. The hand-off of a build with spares lists them, written by
+``scripts/handoff/spares.py`` from the finished DEF files:
 
 ================================  ==========================================================================
 File                              Content

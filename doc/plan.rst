@@ -991,10 +991,21 @@ engine and 200 um at the top, below 150 um times the square root of two, so ever
 stage has a group within 150 um. The stage reports the farthest logic cell in ``place/spares.txt``. The
 engine's groups are the same in all four placements, because the engine is hardened once. The count follows
 the spread of each level's logic, so the top, whose logic lies in channels across a large die, needs more
-groups for its cells than the engine. The release record gives the groups and cells of each level.
+groups for its cells than the engine. The clean build of e556745 (run ``signoff_clean_9``) placed:
+
+=========  ======  =====================  ==================  ===================  ===================
+Level      Groups  Cells with tie cells   Share of synthesis  Area                 Farthest logic cell
+=========  ======  =====================  ==================  ===================  ===================
+engine     46      414                    1.06%               4,590 um2            133.4 um
+top        123     1,107                  2.57%               12,274 um2           148.4 um
+=========  ======  =====================  ==================  ===================  ===================
+
+With the four engines the block holds 2,763 spare and tie cells (30,636 um2), whose leakage at the typical
+corner is 0.44 uW by the kit's Liberty.
 
 The spares are left out of the synthesized cell count, which they never enter, and counted in the placed
-cells, the utilization, the power and the leakage, which the release record gives with and without them.
+cells, the utilization, the power and the leakage, which the run record ``signoff_clean_9`` gives with and without
+them.
 They obey the three manufacturability rules as any other cell: a spare with six or more pins gets its padding,
 their tie nets are routed off the reserved Metal4 tracks, and they carry no clock.
 
