@@ -190,11 +190,11 @@ written for it, and the fix is in the design specification and the RTL.
        full nominal load, Idle gap at a change of slice and Engine gap fix in the RTL), ``stalls`` of the
        engine testbench (all 16 credits out)
 
-Release 1.3 review
-==================
+Review of the release after 1.2
+===============================
 
-The plan of release 1.3 (spare cells, the flow's timing of the clock trees against sign-off's, and the full
-nominal load on all sixteen channels) was checked in the same way before the work began. Each row is a case
+The plan of the release after 1.2 (spare cells, the flow's timing of the clock trees against sign-off's, and
+the full nominal load on all sixteen channels) was checked in the same way before the work began. Each row is a case
 that broke the plan as first written, with the fix taken and the run that covers it.
 
 .. list-table::
@@ -215,7 +215,7 @@ that broke the plan as first written, with the fix taken and the run that covers
      - The spares are gates and tie cells only, placed after the chains are stitched; a fix that needs a new
        register needs new base layers (design specification, Spare cells).
      - sign-off's structure, equivalence, constraint, slack and clock checks on trial layouts of both levels
-       with spares, then the whole runs of release 1.3 (``signoff_clean_8``)
+       with spares, then the whole runs of ``signoff_clean_8`` and ``signoff_clean_9``
    * - 19
      - A trial metal-only fix that connects a spare into a net changes the function without an RTL patch, so
        the RTL and equivalence checks fail, while a check of frozen base layers and LVS would pass a fix that
@@ -233,7 +233,7 @@ that broke the plan as first written, with the fix taken and the run that covers
      - The flow times vias with the kit's resistance, both levels repair hold on the extracted routed wires,
        and the margin of 0.12 ns is derived from the measured spread per endpoint plus an allowance for the
        routing after the repair (design specification, Timing closure).
-     - ``timing_spread_1`` (release 1.2), ``timing_spread_2`` and ``release_1_3`` (sign-off and flat timing)
+     - ``timing_spread_1`` (release 1.2), ``timing_spread_2``, ``signoff_clean_9`` (sign-off and flat timing)
    * - 21
      - The tree and the engines' balancing are built on placement estimates, and the top's registers arrived
        0.039 to 0.352 ns later at sign-off, most behind clock gates. Agreement on the finished database alone
@@ -242,7 +242,7 @@ that broke the plan as first written, with the fix taken and the run that covers
      - The flow times vias with the kit's resistance at every stage, and the route stage upsizes trunk
        drivers whose edge on the global routes is slow. The clock stage's arrivals are compared with
        sign-off's per group and gated branch.
-     - ``timing_spread_1`` and ``timing_spread_2`` (clock stage against sign-off), ``release_1_3`` (skew)
+     - ``timing_spread_1`` and ``timing_spread_2`` (clock stage against sign-off), ``signoff_clean_9`` (skew)
    * - 22
      - With sixteen channels polled through the 50 MHz register port, each channel's position is read about
        every 4 us while the last 24 words fill in about 2.3 us, so peaks are missed. A source driven at the

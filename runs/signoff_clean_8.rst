@@ -1,8 +1,8 @@
 Clean run of be08366: the top misses setup at a scan output
 ==============================================================
 
-Run ``signoff_clean_8`` was the first ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of release 1.3's
-flow, in a fresh clone of be08366 with an empty build folder. It stopped with exit code 2 after 5,237 s. The
+Run ``signoff_clean_8`` was the first ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` of the flow after release 1.2,
+in a fresh clone of be08366 with an empty build folder. It stopped with exit code 2 after 5,237 s. The
 engine passed (``SIGNOFF PASS dfe_engine: 29 passed``) and every project check of the engine passed. The top
 failed its slack check at the slow corner in mode ``func``, and with it the project's flat timing::
 
@@ -43,4 +43,4 @@ stage, which the clock layer rule counts. The ECO stage had moved ``clkbuf_leaf_
 in every round, between two places where the stack planner accepted its pin and the router jogged again. That
 run was stopped in the engine's sign-off. Commit e556745 keeps the places that a jogging cell has stood on and
 never moves it back to one; the same top then ended its ECO stage with no jogging pin, and its three rules at 0.
-The release was built again from e556745 (``signoff_clean_9``).
+The flow was built again from e556745 (``signoff_clean_9``).

@@ -1,11 +1,11 @@
-Flow against sign-off on release 1.3: hold slack and clock arrivals
-===================================================================
+Flow against sign-off after release 1.2: hold slack and clock arrivals
+======================================================================
 
-Release 1.3 acts on the findings of run ``timing_spread_1``. Every stage times vias with the kit's cut
+The flow after release 1.2 acts on the findings of run ``timing_spread_1``. Every stage times vias with the kit's cut
 resistances, the ECO stage runs at both levels, repairs hold to 0.12 ns on the extracted routed wires and reads
 the constraints again after extraction, and the route stage gives slow trunk drivers the next buffer size. This
 record repeats the measurement of ``timing_spread_1`` on the layouts of run ``signoff_clean_8``, the first clean
-build of release 1.3's flow. Over sign-off's 200 worst hold
+build of that flow. Over sign-off's 200 worst hold
 endpoints of each scene, the finished database timed as the ECO stage times it now reads -0.004 to +0.024 ns
 more slack than sign-off at the top (+0.001 to +0.080 on release 1.2) and -0.004 to +0.013 ns at the engine. At
 the fast corner, which binds, the ECO stage's own last reading equals sign-off's worst hold within 0.001 ns at
@@ -18,8 +18,8 @@ Method
 ------
 
 The layouts are those of run ``signoff_clean_8``, the clean build of commit be08366 (``make signoff`` in an
-empty build folder). Its engine is byte for byte release 1.3's (finished DEF ``4688d2a9...``, GDS
-``ad678f34...``, run ``signoff_clean_9``). Its top is not: release 1.3 budgets the scan ports in ``func``
+empty build folder). Its engine is byte for byte that of the later run ``signoff_clean_9`` (finished DEF ``4688d2a9...``, GDS
+``ad678f34...``). Its top is not: that run budgets the scan ports in ``func``
 differently and stacks one more jogging clock pin (``runs/signoff_clean_8.rst``), and this top failed setup at
 ``scan_out[2]``, which the hold and clock figures below do not depend on. From that build: each level's ``cts/cts.odb`` and ``finish/finish.odb``, the engine's ``route/route.odb``, each level's
 ``route/route.log`` and ``eco/hold.txt``, sign-off's SPEF files and per-endpoint tables
@@ -33,7 +33,7 @@ made every figure below, the engine's once its sign-off had finished and the top
 The readings are those of ``timing_spread_1`` with one more, ``flow+sdc``, which times the finished database
 exactly as the ECO stage times its own: both corners in one session, the router's extraction with the cut values
 that the database carries, capacitance scaled by 1.12 (slow) and 0.88 (fast), then the constraints and the
-parasitics read again. Every release 1.3 database carries the kit's values (Via1 to Via4 20 ohm, TopVia1 4,
+parasitics read again. Every database of this build carries the kit's values (Via1 to Via4 20 ohm, TopVia1 4,
 TopVia2 2.2), as each reading's log shows, so the ``flow`` and ``kit`` readings are equal here and are kept
 so that the scripts read both releases alike. Reading both corners in one session changed no slack by as much
 as 1 ps against the ``kit+sdc`` reading of one corner a session. Two changes to ``spread_report.py`` (the clock
@@ -93,7 +93,7 @@ The endpoints with the largest differences (sign-off, flow+sdc, in ns)::
     engine, fast: 0.144 0.148  u_context.u_sram.u_macro/A_DIN[23]
 
 The margin derivation of the design specification ("Timing closure") takes 0.08 ns at sign-off, 0.020 ns of
-remaining spread and 0.02 ns for the routing after the repair, 0.12 ns in all. Measured on release 1.3:
+remaining spread and 0.02 ns for the routing after the repair, 0.12 ns in all. Measured on this build:
 
 ===========  ==========================  ==============================  ===================  =====
 Level        Largest flow+sdc -          Routing after the repair (ECO   Sign-off worst less  Sum
@@ -187,10 +187,10 @@ Before and after
 ----------------
 
 Release 1.2's flow reading is its ECO stage's (the platform's cut values, the constraints read before the
-wires); release 1.3's is ``flow+sdc``. All figures in ns:
+wires); this build's is ``flow+sdc``. All figures in ns:
 
 ===================================================  ==========================  ==========================
-Figure                                               Release 1.2                 Release 1.3
+Figure                                               Release 1.2                 After release 1.2
                                                      (``timing_spread_1``)
 ===================================================  ==========================  ==========================
 top, worst hold at sign-off, slow / fast             0.352 / 0.059               0.385 / 0.146
@@ -256,8 +256,8 @@ Not done
 
 Flat timing was not run by these scripts. The project's flat timing and clock insertion checks of
 ``signoff_clean_8`` itself read hold +0.355 ns slow and +0.134 ns fast and a skew through the hierarchy of
-0.430 ns slow and 0.214 ns fast on these layouts (``runs/signoff_clean_8.rst``); those of release 1.3 are in
-its release record. The typical corner was not read. The spread is measured on sign-off's 200 worst
+0.430 ns slow and 0.214 ns fast on these layouts (``runs/signoff_clean_8.rst``); those of the later build
+``signoff_clean_9`` are in its own run record. The typical corner was not read. The spread is measured on sign-off's 200 worst
 endpoints of each scene. The routing allowance compares worst endpoints only, since the ECO stage keeps no
 slack per endpoint after its repair. The top's route stage view on global routes was not read (its
 ``route.odb`` was not copied). Hold paths were reported for two endpoints of each level only (``SPREAD_PATHS``),

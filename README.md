@@ -16,7 +16,7 @@ Release 1.2 is commit 2ddcac9, whose design files are those of 6a19662 (`runs/re
 Both levels give SIGNOFF PASS with every project check passing, from one `make signoff THREADS=8
 SIGNOFF_FLAGS=--record` in a fresh clone of 6a19662 with an empty build folder (run `signoff_clean_7`, 6,873 s),
 and the release runs of both levels passed at 2ddcac9 (`dfe_engine_release_5`, `dfe_top_release_3`), each judged by its own testbench alone. The kit's extra DRC rules passed on
-the top's GDS (`drc_extra_top_5`). `signoff/pending` is empty. The release record lists what stays open.
+the top's GDS (`drc_extra_top_5`). At release 1.2 `signoff/pending` was empty. The release record lists what stays open.
 
 Release 1.2 corrects the known faults of release 1.1:
 
@@ -48,6 +48,39 @@ the plan's 12; three mutants of the top (26, 102, 108) and two of the engine (3,
 equivalent; DRC density is not checked, and the SRAMs are black boxes to DRC and LVS.
 
 CI passed from a clean clone of 4984c70, which holds release 1.2 and its records, in 606 s (`runs/ci_8.rst`).
+
+## After release 1.2: not signed off
+
+The main branch has moved on from release 1.2 and is **not signed off**: a clean build of its flow with its
+constraints missed the top's setup at one scan output (`runs/signoff_clean_8.rst`), and release 1.2 stays the
+current release. The flow now places spare cells for
+metal-only fixes in both levels (46 groups, 414 cells in each engine; 123 groups, 1,107 cells in the top),
+times vias with the kit's resistance in every stage, repairs hold on the extracted routed wires of both levels
+to a margin derived from the measured spread (`runs/timing_spread_1.rst`, `runs/timing_spread_2.rst`), sizes
+slow clock trunk drivers on the global routes, and stacks the last jogging clock pins in the ECO stage. The
+testbench gained `budget_sixteen`, the full nominal load on all sixteen channels, which drops nothing in eight
+forms and both simulators (`runs/load16_1.rst`). The equivalence checker proved engine mutant 3 equal to the design (sign-off still counts it); 29 of the engine and
+26, 102 and 108 of the top stay surviving, with their reasoning (`runs/engine_mutants_1.rst`,
+`runs/top_mutants_3.rst`).
+
+Two clean builds of that flow ran. The first, at be08366 (`runs/signoff_clean_8.rst`), missed setup at the
+top's `scan_out[2]` by 0.417 ns in mode `func`: the scan chains end in engine 3, far from the scan outputs,
+and the 4.0 ns outside budget leaves too little. The second, at e556745 with those ports budgeted at 40% of
+their period (`runs/signoff_clean_9.rst`), passed every check of both levels but sign-off's constraint check,
+which takes at least 4 ns outside for such ports; the 4.0 ns budget is back on main, and the miss stands in
+`signoff/pending`. Its figures, which are not signed off:
+
+| target | limit | engine | top | run |
+|---|---|---|---|---|
+| setup, slow corner | slack >= 0 | 0 (latches borrow); +0.327 ns flop to flop | +0.263 ns (scan ports at 40% of their period) | `signoff_clean_9` |
+| hold, every corner and mode | slack >= 0; 0.08 ns aimed | +0.124 ns | +0.140 ns | `signoff_clean_9` |
+| flat timing hold, slow and fast (project check) | slack >= 0 | - | +0.355, +0.134 ns | `signoff_clean_9` |
+| core clock insertion, slow and fast (project check) | <= 5.1 ns | - | 2.900, 1.293 ns | `signoff_clean_9` |
+| core clock skew, slow and fast (project check) | <= 0.7 ns; 0.5 ns aimed | - | 0.442, 0.253 ns | `signoff_clean_9` |
+| three manufacturability rules | 0 | 0 | 0 | `signoff_clean_9` |
+| utilization | 50% | 51.14% (spares 0.29 points) | 55.74% | `signoff_clean_9` |
+| power, typical corner | no limit | 38.49 mW | 198.42 mW | `signoff_clean_9` |
+| top setup at `scan_out[2]`, scan ports at 4.0 ns in `func` | slack >= 0 | - | -0.417 ns | `signoff_clean_8` |
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_7`
 (`runs/release_1_2.rst`). Figures of the hand-off views come from `handoff_views_5` (`runs/handoff_views_5.rst`), on the same build.
