@@ -47,6 +47,7 @@ shorten_scan_links
 
 # Spare cells for metal-only fixes, among the placed and repaired logic
 place_spare_groups $spare_kinds $spare_tie_cell $spare_tie_fanout $spare_pitch $spare_reach $spare_halo
+global_connect
 detailed_placement
 
 check_placement
