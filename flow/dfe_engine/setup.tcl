@@ -43,6 +43,11 @@ set place_density 0.60
 set scan_chains 8
 set scan_band 20.0
 
+# The chains end beside the scan outputs on the south edge. Walked toward the north, they ended at
+# the registers beside the context SRAM, and engine 3's scan_out[2] left its pin 3.51 ns after the
+# engine's clock pin, which missed the top's 4.0 ns outside budget at its scan outputs.
+set scan_chain_end south
+
 # Spare cells: one group within reach of every logic cell, all inputs tied low
 set spare_kinds {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_xor2_1
                  sg13g2_mux2_2}

@@ -10,7 +10,7 @@ pad_large_cells
 
 # first placement, timing driven, then the chains by location
 global_placement -timing_driven -density $place_density
-stitch_scan_chains $scan_chains $scan_band
+stitch_scan_chains $scan_chains $scan_band $scan_chain_end
 
 # Buffer every signal port, so that no pin meets logic directly
 buffer_ports -inputs -outputs

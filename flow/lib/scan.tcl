@@ -204,10 +204,11 @@ proc remove_unloaded {net} {
 }
 
 # Stitch chains by location: the flops are split into vertical strips of equal count,
-# one strip a chain, and each strip is walked in bands from south to north, alternating
-# direction. Each chain starts with a lockup latch on its scan input, so that a chain
-# that comes from another tree enters on the low phase of this level's clock.
-proc stitch_scan_chains {chains band} {
+# one strip a chain, and each strip is walked in bands toward the edge given by end (south
+# or north), alternating direction, so that each chain ends beside its scan output. Each
+# chain starts with a lockup latch on its scan input, so that a chain that comes from
+# another tree enters on the low phase of this level's clock.
+proc stitch_scan_chains {chains band end} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set flops {}
@@ -240,7 +241,8 @@ proc stitch_scan_chains {chains band} {
             set key [expr {$row % 2 ? -$x : $x}]
             lappend keyed [list $inst $row $key]
         }
-        set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
+        set toward [expr {$end eq "south" ? "-decreasing" : "-increasing"}]
+        set order [lmap item [lsort -integer $toward -index 1 [lsort -integer -index 2 $keyed]] {lindex $item 0}]
 
         # no chain ends on the first stage of a synchronizer
         set swap [expr {[llength $order] - 1}]
