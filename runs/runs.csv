@@ -98,3 +98,5 @@ top_mutants_3,dfe_top,4b72e7f,proof,4,,,,,,,,"survivors 26 102 108 (26 101 107 o
 timing_spread_2,,3de6eff,timing,4,,,,,,,,"release 1.3 layouts of the clean build of be08366 read by scripts/timing/run_spread.sh at 3 threads (databases carry the kit's cuts, Via1-4 20 ohm): ECO-stage reading - sign-off on the 200 worst ends top -0.004 to +0.024 (fast func -0.001 to +0.014), engine -0.004 to +0.013 (fast -0.002 to +0.004); ECO stage's last hold reading 0.146 top, 0.125 engine against sign-off 0.146, 0.124; margin parts 0.08 + 0.024 + 0.004 within 0.12; top clk_core own pins -0.022 to +0.226 from clock stage to sign-off (median +0.089), spread 0.292 to 0.407; engine -0.061 to +0.015; route stage upsized 2 top trunk drivers; release 1.2 re-read gave timing_spread_1's files unchanged"
 signoff_clean_8,both,be08366,signoff,4,-0.417,-0.452,0.146,,0,,,"clean clone make signoff THREADS=8 SIGNOFF_FLAGS=--record stopped with exit 2 after 5237 s: engine SIGNOFF PASS (29); top SIGNOFF FAIL on slack, scan_out[2] -0.417 ns in func (4.0 ns outside budget, 3.6 mm from engine 3) and a sequencer path -0.024 ns; skew 0.430/0.214 ns; scan ports budgeted at 40% of their period in func from a67f7ce; the run of a67f7ce stopped when its top kept one clock jog (fixed in e556745)"
 signoff_clean_9,both,e556745,signoff,4,0.263,,0.140,,0,,68210,"clean clone make signoff THREADS=8 SIGNOFF_FLAGS=--record stopped with exit 2 after 4847 s: engine SIGNOFF PASS (29); top 29 passed, sdc failed on the scan ports budgeted at 40% of their period in func (sign-off takes at least 4 ns); every other check and every project check passes, three rules 0; hold +0.124/+0.140 ns, flat hold +0.134 ns fast; skew 0.442/0.253 ns; spares 414 per engine and 1107 in the top; the 4.0 ns budget returned in 9149738"
+handoff_views_6,both,e556745,handoff,4,,,,,,,,"make handoff and handoff-check on the build of signoff_clean_9: 30 files with the spare lists (414 per engine, 1107 in the top, 2763 in the top's coordinates); rules 0; abstract checks pass; engine models against flat timing FAIL, 193 hold checks at outputs optimistic by more than 10 ps at the slow and typical corners (at most +16.9 ps), fast within 9.2 ps"
+scan_ends_1,both,91ab806,slack,4,0.344,,0.149,,,,,"engine chains walked toward the south edge: scan_out[2] clock to output 2.304 ns against 2.923 in the engine's views; top built on those views at 4.0 ns scan budget: sign-off slack and sdc pass, scan_out[2] +1.084 ns; trial build, no clean run"
