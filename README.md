@@ -51,24 +51,27 @@ CI passed from a clean clone of 4984c70, which holds release 1.2 and its records
 
 ## After release 1.2: not signed off
 
-The main branch has moved on from release 1.2 and is **not signed off**: a clean build of its flow with its
-constraints missed the top's setup at one scan output (`runs/signoff_clean_8.rst`), and release 1.2 stays the
-current release. The flow now places spare cells for
-metal-only fixes in both levels (46 groups, 414 cells in each engine; 123 groups, 1,107 cells in the top),
-times vias with the kit's resistance in every stage, repairs hold on the extracted routed wires of both levels
-to a margin derived from the measured spread (`runs/timing_spread_1.rst`, `runs/timing_spread_2.rst`), sizes
-slow clock trunk drivers on the global routes, and stacks the last jogging clock pins in the ECO stage. The
-testbench gained `budget_sixteen`, the full nominal load on all sixteen channels, which drops nothing in eight
-forms and both simulators (`runs/load16_1.rst`). The equivalence checker proved engine mutant 3 equal to the design (sign-off still counts it); 29 of the engine and
-26, 102 and 108 of the top stay surviving, with their reasoning (`runs/engine_mutants_1.rst`,
-`runs/top_mutants_3.rst`).
+The main branch has moved on from release 1.2 and is **not signed off**; release 1.2 stays the current
+release. The flow now places spare cells for metal-only fixes in both levels (46 groups, 414 cells in each
+engine; 123 groups, 1,107 cells in the top), times vias with the kit's resistance in every stage, repairs hold
+on the extracted routed wires of both levels to a margin derived from the measured spread
+(`runs/timing_spread_1.rst`, `runs/timing_spread_2.rst`), sizes slow clock trunk drivers on the global routes,
+stacks the last jogging clock pins in the ECO stage, and ends each engine scan chain beside its scan output.
+The testbench gained `budget_sixteen`, the full nominal load on all sixteen channels, which drops nothing in
+eight forms and both simulators (`runs/load16_1.rst`). The equivalence checker proved engine mutant 3 equal to
+the design (sign-off still counts it); 29 of the engine and 26, 102 and 108 of the top stay surviving, with
+their reasoning (`runs/engine_mutants_1.rst`, `runs/top_mutants_3.rst`).
 
-Two clean builds of that flow ran. The first, at be08366 (`runs/signoff_clean_8.rst`), missed setup at the
-top's `scan_out[2]` by 0.417 ns in mode `func`: the scan chains end in engine 3, far from the scan outputs,
-and the 4.0 ns outside budget leaves too little. The second, at e556745 with those ports budgeted at 40% of
-their period (`runs/signoff_clean_9.rst`), passed every check of both levels but sign-off's constraint check,
-which takes at least 4 ns outside for such ports; the 4.0 ns budget is back on main, and the miss stands in
-`signoff/pending`. Its figures, which are not signed off:
+Two clean builds of that flow ran, before the scan chain change. The first, at be08366
+(`runs/signoff_clean_8.rst`), missed setup at the top's `scan_out[2]` by 0.417 ns in mode `func`: the engine's
+chains ended far from its scan outputs. The second, at e556745 with those ports budgeted at 40% of their
+period (`runs/signoff_clean_9.rst`), passed every check of both levels and every project check but sign-off's
+constraint check, which takes at least 4 ns outside for such ports, so the 4.0 ns budget is back. A trial top
+on engines whose chains end at the south edge then passed sign-off's slack and constraint checks with
+`scan_out[2]` at +1.084 ns (`runs/scan_ends_1.rst`), and `signoff/pending` is empty again, but no clean run of
+that commit was made. The hand-off check of e556745's build found the engine's timing models up to 16.9 ps
+optimistic on hold at the engine's outputs at the slow and typical corners, beyond the 10 ps the check allows
+(`runs/handoff_views_6.rst`). Figures of the clean build of e556745, which are not signed off:
 
 | target | limit | engine | top | run |
 |---|---|---|---|---|
@@ -80,7 +83,9 @@ which takes at least 4 ns outside for such ports; the 4.0 ns budget is back on m
 | three manufacturability rules | 0 | 0 | 0 | `signoff_clean_9` |
 | utilization | 50% | 51.14% (spares 0.29 points) | 55.74% | `signoff_clean_9` |
 | power, typical corner | no limit | 38.49 mW | 198.42 mW | `signoff_clean_9` |
-| top setup at `scan_out[2]`, scan ports at 4.0 ns in `func` | slack >= 0 | - | -0.417 ns | `signoff_clean_8` |
+| top setup at `scan_out[2]`, scan ports at 4.0 ns in `func` | slack >= 0 | - | -0.417 ns (chains ending north); +1.084 ns (chains ending south, trial top) | `signoff_clean_8`, `scan_ends_1` |
+
+## Release 1.2: targets and results
 
 Figures come from `signoff run` unless marked as the project's own checks, and from run `signoff_clean_7`
 (`runs/release_1_2.rst`). Figures of the hand-off views come from `handoff_views_5` (`runs/handoff_views_5.rst`), on the same build.
