@@ -100,3 +100,5 @@ signoff_clean_8,both,be08366,signoff,4,-0.417,-0.452,0.146,,0,,,"clean clone mak
 signoff_clean_9,both,e556745,signoff,4,0.263,,0.140,,0,,68210,"clean clone make signoff THREADS=8 SIGNOFF_FLAGS=--record stopped with exit 2 after 4847 s: engine SIGNOFF PASS (29); top 29 passed, sdc failed on the scan ports budgeted at 40% of their period in func (sign-off takes at least 4 ns); every other check and every project check passes, three rules 0; hold +0.124/+0.140 ns, flat hold +0.134 ns fast; skew 0.442/0.253 ns; spares 414 per engine and 1107 in the top; the 4.0 ns budget returned in 9149738"
 handoff_views_6,both,e556745,handoff,4,,,,,,,,"make handoff and handoff-check on the build of signoff_clean_9: 30 files with the spare lists (414 per engine, 1107 in the top, 2763 in the top's coordinates); rules 0; abstract checks pass; engine models against flat timing FAIL, 193 hold checks at outputs optimistic by more than 10 ps at the slow and typical corners (at most +16.9 ps), fast within 9.2 ps"
 scan_ends_1,both,91ab806,slack,4,0.344,,0.149,,,,,"engine chains walked toward the south edge: scan_out[2] clock to output 2.304 ns against 2.923 in the engine's views; top built on those views at 4.0 ns scan budget: sign-off slack and sdc pass, scan_out[2] +1.084 ns; trial build, no clean run"
+ci_9,,c91a30e,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run failed in 569 s, the placed engine's spare cells had 828 supply pins off the grid (fixed in 090e281)"
+ci_10,,a41e9e4,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 569 s (make ci 565 s)"
