@@ -102,3 +102,4 @@ handoff_views_6,both,e556745,handoff,4,,,,,,,,"make handoff and handoff-check on
 scan_ends_1,both,91ab806,slack,4,0.344,,0.149,,,,,"engine chains walked toward the south edge: scan_out[2] clock to output 2.304 ns against 2.923 in the engine's views; top built on those views at 4.0 ns scan budget: sign-off slack and sdc pass, scan_out[2] +1.084 ns; trial build, no clean run"
 ci_9,,c91a30e,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run failed in 569 s, the placed engine's spare cells had 828 supply pins off the grid (fixed in 090e281)"
 ci_10,,a41e9e4,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 569 s (make ci 565 s)"
+drc_extra_top_6,dfe_top,e556745,drc,4,,,,,0,,,"the kit's extra DRC rules on the top GDS of e556745 (sha256 c23179f0..., equal to signoff_clean_9's): drc 3 of 3 items pass in 6544 s at 4 threads; not signed off"
