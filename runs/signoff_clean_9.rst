@@ -68,7 +68,8 @@ Layout
 The engine's finished DEF and GDS (``4688d2a9...``, ``ad678f34...``) are those of ``signoff_clean_8``. The top's
 (DEF ``95b20e31...``, GDS ``c23179f0...``) equal those of a top built at e556745 on a copy of that engine,
 from which ``runs/dfe_top_routed_e556745.png`` and ``runs/dfe_engine_routed_e556745.png`` were drawn with
-``make image-routed``. The outlines and pins are those of release 1.2.
+``make image-routed``. The kit's extra DRC rules passed on that top GDS (``drc_extra_top_6``). The outlines
+and pins are those of release 1.2.
 
 Next
 ----
