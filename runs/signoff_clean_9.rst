@@ -69,7 +69,10 @@ The engine's finished DEF and GDS (``4688d2a9...``, ``ad678f34...``) are those o
 (DEF ``95b20e31...``, GDS ``c23179f0...``) equal those of a top built at e556745 on a copy of that engine,
 from which ``runs/dfe_top_routed_e556745.png`` and ``runs/dfe_engine_routed_e556745.png`` were drawn with
 ``make image-routed``. The kit's extra DRC rules passed on that top GDS (``drc_extra_top_6``). The outlines
-and pins are those of release 1.2.
+are those of release 1.2, and so are the engine's 222 signal pins. The top's 250 signal pins keep their edges
+and layers, but 184 of them lie elsewhere along their edge than in release 1.2, by up to 399 um (comparison of
+the views stage's LEF files of ``signoff_clean_7`` and this run), so a chip built on release 1.2's abstract
+would need its routing to them redone.
 
 Next
 ----
