@@ -71,7 +71,8 @@ on engines whose chains end at the south edge then passed sign-off's slack and c
 `scan_out[2]` at +1.084 ns (`runs/scan_ends_1.rst`), and `signoff/pending` is empty again, but no clean run of
 that commit was made. The hand-off check of e556745's build found the engine's timing models up to 16.9 ps
 optimistic on hold at the engine's outputs at the slow and typical corners, beyond the 10 ps the check allows
-(`runs/handoff_views_6.rst`). The kit's extra DRC rules passed on e556745's top GDS (`runs/drc_extra_top_6.rst`). CI passed from a clean clone of a41e9e4 in 569 s (`runs/ci_9.rst`). Figures of the
+(`runs/handoff_views_6.rst`). Its outlines are release 1.2's, but 184 of the top's 250 signal pins moved along their edges, by up to 399
+um. The kit's extra DRC rules passed on e556745's top GDS (`runs/drc_extra_top_6.rst`). CI passed from a clean clone of a41e9e4 in 569 s (`runs/ci_9.rst`). Figures of the
 clean build of e556745, which are not signed off:
 
 | target | limit | engine | top | run |
