@@ -132,7 +132,8 @@ raise ``dsc_valid`` without waiting for ``dsc_ready``, and must then hold ``dsc_
 until the transfer. The block raises ``dsc_ready`` whenever its intake register is free and the core is out of
 reset, and decides one descriptor at a time, in the order of transfer. During either buffer reset
 (``rst_core_n`` or ``rst_fe_n``) ``dsc_ready`` is low within the latency that the section on resets gives, and
-it stays low for a few cycles after both are released.
+it rises within 8 ``clk_core`` cycles after the later release, once the intake register is free. The time from
+a transfer to its decision is free, and ``dsc_ready`` stays low until the decision.
 
 ==========  =============  ===============================================================================
 Bits        Field          Meaning
@@ -178,9 +179,13 @@ full            the channel already has two accepted bursts, the open one and a 
 accepted        none of the above                                                         ACCEPTED
 ==============  ========================================================================  ===================
 
+A burst counts as accepted until its last slice is commanded to its engine, or until it is aborted or
+discarded.
+
 A late rejection also sets STATUS[9]. The position of a channel is its next unread sample (POSITION). The
 sequencer reads an idle sample only once 32 later samples of its channel have arrived, so a descriptor is
-still accepted while up to 32 samples follow its start sample (3.1 us at the nominal rate).
+still accepted while up to 31 samples follow its start sample (3.0 us at the nominal rate). How fast idle
+samples are read is free.
 
 An accepted burst then ends in one of these ways:
 
@@ -196,8 +201,9 @@ Discarded late
 Aborted
    A sample of its range was dropped, or ``rst_fe_n`` flushed the buffers, before the burst ended. ABORTED is
    incremented. Symbols of slices that were already commanded are still delivered, but their values after the
-   cut are not specified. The last symbol carries the last marker only if the burst's final slice was commanded
-   before the cut. The burst gives no further symbols.
+   cut are not specified. They leave before any symbol of a later burst of the same engine. The last symbol
+   carries the last marker only if the burst's final slice was commanded before the cut. The burst gives no
+   further symbols.
 
 Bursts of one channel run strictly in order, one after another, also when they name the same context. While an
 engine is disabled, descriptors for its channels are decided as usual and accepted bursts wait.
@@ -306,7 +312,8 @@ Address        Name              Access  Reset     Bits
 0x002          STATUS            RO      0x0F      [3:0] engine idle, bit e for engine e (no slice running or
                                                    queued, no write-back pending), [4] estimator idle, and the
                                                    sticky flags [8] write refused, [9] late, [10] drop
-0x003          STATUS_CLR        WO      \         writing 1 to bit 8, 9 or 10 clears that bit of STATUS
+0x003          STATUS_CLR        WO      \         writing 1 to bit 8, 9 or 10 clears that bit of STATUS,
+                                                   reads 0
 0x004          MEM_SEL           RW      0         [3:0] window target: 0 to 7 burst buffer k, 8 ingress taps,
                                                    9 to 12 context SRAM of engine 0 to 3
 0x010 + c      DROP_COUNT[c]     RO, WC  0         [15:0] samples dropped on channel c, saturating at 0xFFFF,
@@ -336,8 +343,8 @@ bits [63:32]). A write of one half leaves the other half unchanged.
 ============  ================================  =========================================================
 MEM_SEL       Target                            Access
 ============  ================================  =========================================================
-0 to 7        burst buffer k, word              read only, half 0 only (a read of half 1 returns 0)
-              ``reg_addr[8:1]``
+0 to 7        burst buffer k, word              read only (writes are ignored and do not set STATUS[8]),
+              ``reg_addr[8:1]``                 half 0 only (a read of half 1 returns 0)
 8             ingress taps                      reads at any time, writes only while CTRL[4] is 0
                                                 (otherwise refused)
 9 to 12       context SRAM of engine 0 to 3     reads at any time, writes only while the engine is

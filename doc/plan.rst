@@ -229,7 +229,8 @@ Port               Dir    Width  Use
 ``seed_valid``     in     1      seed beat
 ``seed_data``      in     32     seed beat
 ``seed_credit``    out    1      4 credits for the seed FIFO of 4 beats
-``mem_valid``      in     1      context SRAM request, one at a time
+``mem_valid``      in     1      context SRAM request, high for one cycle for each request, the next
+                                 request only after ``mem_done``
 ``mem_write``      in     1      write
 ``mem_addr``       in     9      {word[7:0], half}
 ``mem_wdata``      in     32     write data of the selected half
@@ -259,7 +260,7 @@ Bits       Field     Meaning
 [28]       last      this slice ends the burst
 [29]       seed      feedforward taps come from ``seed_`` (only with first)
 [30]       cont      S more symbols of the engine's most recent slice, samples following with no refill
-[31]       zero      all samples of this slice are zero-valued
+[31]       zero      the top sends this slice's samples as zeros, and the engine ignores the bit
 =========  ========  ===============================================================================
 
 The top sends a slice's samples after its command, and all samples of one slice before those of the next. A
@@ -400,7 +401,8 @@ unused                              [1012 +: 12]              0
 ==================================  ========================  =================================================
 
 The feedforward taps fill words 0 to 10 (bits 0 to 671). The history holds 11 decisions, enough for the
-eight feedback taps of the oldest pending update at D = 3. A cleared history entry holds 0. The SRAM is not
+eight feedback taps of the oldest pending update at D = 3. After a burst's last symbol the history and pending
+fields are free. A cleared history entry holds 0. The SRAM is not
 cleared by any reset, so a slot holds nothing defined until the engine has written it back or a register
 write has filled it.
 
@@ -579,8 +581,9 @@ Ingress estimator
 =================
 
 The estimator adapts one prediction-error filter per channel on idle samples, time-shared over the sixteen
-channels. It chooses a channel, the sequencer forwards that channel's idle samples, and a run of 24
-consecutive idle samples u[0] to u[23] (u[23] the newest) gives one update:
+channels. It takes the channels in turn, one update each, and passes to the next channel after 1,024
+``clk_core`` cycles without an idle sample of the current one. The sequencer forwards the chosen channel's
+idle samples, and a run of 24 consecutive idle samples u[0] to u[23] (u[23] the newest) gives one update:
 
 .. code-block:: text
 
@@ -594,7 +597,7 @@ consecutive idle samples u[0] to u[23] (u[23] the newest) gives one update:
 h_23 is the main tap and is never adapted. Which runs are taken depends on timing, so the model checks each
 update against the rule, not the choice of runs. A gap in the forwarded samples (a burst between them, or a
 jump in position) starts a new run. The sequencer reads idle samples only once more than IDLE_LAG = 32 of a
-channel are unread, so a descriptor up to 32 samples late still finds its start sample.
+channel are unread, so a descriptor up to 31 samples late still finds its start sample.
 
 Updates run only while CTRL enables adaptation, with the step code mu_e from CTRL. After a core reset the
 estimator writes all 256 words of its SRAM (taps 0 except h_23 = 4,096 + j0, state 0), which takes 256 cycles.
