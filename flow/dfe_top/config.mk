@@ -35,7 +35,7 @@ CLOCK_PORTS := clk_core clk_fe clk_reg
 MODES := func constraints/dfe_top/func.sdc shift constraints/dfe_top/shift.sdc
 
 # the grid and the scan stitching of the top are its own
-FLOORPLAN_SCRIPTS := flow/dfe_top/floorplan.tcl flow/dfe_top/grid.tcl flow/lib/floorplan.tcl \
+FLOORPLAN_SCRIPTS := flow/dfe_top/floorplan.tcl flow/dfe_top/pins.tcl flow/dfe_top/grid.tcl flow/lib/floorplan.tcl \
                      flow/lib/power.tcl flow/lib/scan.tcl
 PLACE_SCRIPTS := flow/dfe_top/place.tcl flow/dfe_top/scan.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl \
                  flow/lib/spares.tcl

@@ -347,16 +347,34 @@ puts [format "floorplan: notch blocked on Metal3 %.2f um east of the line beside
 # Samples enter on the west edge, spread over the height of the buffer channels. The register port,
 # scan and descriptors enter on the south edge east of the buffer columns, west to east in the order of
 # their logic: register bank, scan, sequencer intake. scan_out leaves under engine 2, nearest the end
-# of the chains.
+# of the chains. The pins keep the places that the pin placer gave them in these regions at release
+# 1.2, so that a chip routed to that abstract stays connected. The table is written from that build.
 set channel_low [expr {round($lower_y + $buffer_height)}]
 set channel_high [expr {round($upper_y + $pair_step)}]
 set south_free [expr {int($buffers_right) + 40}]
-set_io_pin_constraint -pin_names [get_ports {smp_valid smp_data*}] -region left:$channel_low-$channel_high
-set_io_pin_constraint -pin_names [get_ports {reg_*}] -region bottom:$south_free-[expr {$south_free + 400}]
-set_io_pin_constraint -pin_names [get_ports {test_mode scan_en scan_in*}] -region bottom:[expr {$south_free + 420}]-[expr {$south_free + 500}]
-set_io_pin_constraint -pin_names [get_ports {dsc_*}] -region bottom:[expr {$south_free + 520}]-[expr {$south_free + 1020}]
-set_io_pin_constraint -pin_names [get_ports {scan_out*}] -region bottom:[expr {int($east_x) + 20}]-[expr {int($east_x) + 120}]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1.92
+set pin_regions [list \
+    {smp_valid smp_data*} left $channel_low $channel_high \
+    {reg_*} bottom $south_free [expr {$south_free + 400}] \
+    {test_mode scan_en scan_in*} bottom [expr {$south_free + 420}] [expr {$south_free + 500}] \
+    {dsc_*} bottom [expr {$south_free + 520}] [expr {$south_free + 1020}] \
+    {scan_out*} bottom [expr {int($east_x) + 20}] [expr {int($east_x) + 120}]]
+source flow/dfe_top/pins.tcl
+
+# Check each pin against its region
+foreach {patterns edge low high} $pin_regions {
+    foreach port [get_ports $patterns] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set along [expr {$edge eq "left" ? $y : $x}]
+        set across [expr {$edge eq "left" ? $x : $y}]
+        if {$across > 1.0 || $along < $low || $along > $high} {
+            error [format "floorplan: pin %s at (%.2f, %.2f) lies outside its region, %s %d to %d" \
+                [$bterm getName] $x $y $edge $low $high]
+        }
+    }
+}
 
 # Keep one site free beside every cell with six or more pins
 pad_large_cells
