@@ -799,7 +799,7 @@ module ingress_estimator
   assign sum_first = {upper_first, lower_first};
   assign sum_second = {upper_second, lower_second};
 
-  // round and saturate the prediction error, and take the step code
+  // round and saturate the prediction error
   function automatic logic signed [11:0] scale_error(input logic signed [ACC_BITS-1:0] value);
     logic signed [ACC_BITS:0]    biased;
     logic signed [ACC_BITS-12:0] scaled;
@@ -816,6 +816,7 @@ module ingress_estimator
 
   logic [3:0] shift;
   logic       error_clock;
+  logic       shift_clock;
 
   clock_gate u_error_gate (
     .clk(clk_core),
@@ -827,6 +828,18 @@ module ingress_estimator
   always_ff @(posedge error_clock) begin
     error_i <= scale_error(sum_first);
     error_q <= scale_error(sum_second);
+  end
+
+  // Take the step code with the run's 24th sample, so that a CTRL write during the update applies
+  // only to the next one.
+  clock_gate u_shift_gate (
+    .clk(clk_core),
+    .enable(collect_done),
+    .test_mode(test_mode),
+    .gated_clk(shift_clock)
+  );
+
+  always_ff @(posedge shift_clock) begin
     shift <= 4'(mu_e) + 4'd4;
   end
 
