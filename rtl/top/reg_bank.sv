@@ -76,14 +76,15 @@ module reg_bank
   // request is issued only while the synchronized done_level is low, and the core takes a new
   // command only from idle, so a late answer can never be taken for the next request.
   //
-  // Reset of clk_core: the core reset also reaches clk_reg through a reset synchronizer
-  // (core_ready), which falls with the reset and rises two clk_reg edges after the core's release.
-  // The clk_reg side acknowledges only while core_ready is high. A request that is waiting for its
-  // answer when core_ready falls is withdrawn and issued again after the release, so it is
-  // performed once the core is out of reset and only then acknowledged, even where the core had
-  // already answered it just before the reset.
+  // Reset of clk_core: the core reset reaches clk_reg as data through a two-flop synchronizer
+  // (core_ready), which falls two clk_reg edges after the reset is asserted and rises two edges
+  // after the core's release. The clk_reg side acknowledges only while core_ready is high. An
+  // answer that arrives before core_ready falls was given before the reset, so its request is
+  // acknowledged. A request still waiting for its answer when core_ready falls is withdrawn and
+  // issued again after the release, so it is performed once the core is out of reset and only then
+  // acknowledged, even where the core had already answered it just before the reset.
 
-  // take both resets into clk_reg
+  // take the register reset into clk_reg
   logic reg_rst_n;
   logic core_ready;
 
@@ -94,11 +95,14 @@ module reg_bank
     .rst_sync_n(reg_rst_n)
   );
 
-  sync_reset u_core_ready (
+  // Sample the core reset as data rather than take it as a reset. Its asynchronous fall would
+  // otherwise reach the port state, request_level, reg_ack and the result gate at different sides
+  // of a clk_reg edge.
+  sync_bit u_core_ready (
     .clk(clk_reg),
-    .rst_n(rst_core_sync_n),
-    .test_mode(test_mode),
-    .rst_sync_n(core_ready)
+    .rst_n(reg_rst_n),
+    .d(rst_core_sync_n),
+    .q(core_ready)
   );
 
   // hold the request on the clk_reg side
