@@ -214,6 +214,45 @@ module tb_reg_bank;
     first_edge_passed = 1'b1;
   end
 
+  // core_ready is the core reset as the port logic reads it as data, so it must change only at a clk_reg
+  // edge, or while the register reset clears the port. Zero-delay simulation never lets two flops take
+  // one change on different sides of an edge, so this check stands for that hazard.
+  realtime reg_edge_time = -1.0;
+  int core_ready_changes = 0;
+  int core_ready_off_edge = 0;
+  always @(posedge clk_reg) begin
+    reg_edge_time = $realtime;
+  end
+
+  always @(dut.core_ready) begin
+    if (first_edge_passed) begin
+      core_ready_changes++;
+      if ($realtime != reg_edge_time && rst_reg_n) begin
+        core_ready_off_edge++;
+        if (core_ready_off_edge <= 5) begin
+          fail($sformatf("core_ready went %b %0.3f ns after a clk_reg edge, not at one", dut.core_ready,
+                         $realtime - reg_edge_time));
+        end else begin
+          errors++;
+        end
+      end
+    end
+  end
+
+  // clk_reg edges since the last core reset fall, and the count at which reg_ack last rose
+  realtime core_fall_time = -1.0;
+  int edges_after_fall = 0;
+  int ack_rise_edges = -1;
+  realtime ack_rise_time = -1.0;
+  always @(posedge clk_reg) begin
+    edges_after_fall++;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edges = edges_after_fall;
+  end
+
   // count abandoned accesses, to see that the register reset trials reach them
   int abandoned_count = 0;
   always @(posedge clk_core) begin
@@ -713,6 +752,121 @@ module tb_reg_bank;
                  $sformatf("MEM_SEL after a core reset behind the answer, trial %0d", trial));
     end
 
+    // The core reset falls 0.3 ns before or after each clk_reg edge of an access, so that the port takes
+    // it at that edge or at the next one. An access acknowledged before the third edge after the fall
+    // was performed before the reset, which clears it; any other is served once after the release.
+    $display("reg_bank: core reset at each clk_reg edge of an access");
+    $display("  zero-delay simulation: the first flop to take the fall resolves on the same side for every");
+    $display("  flop, so a split between flops is not simulated, and the core_ready edge check stands for it");
+    begin
+      string kind_names [3] = '{"CTRL write", "CTRL read", "window read"};
+      string phase_names [6] = '{"request", "issue", "wait", "answer", "acknowledge", "idle"};
+      int hits [2][6];
+      int served_before;
+      int served_after;
+      served_before = 0;
+      served_after = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int p = 0; p < 6; p++) begin
+          hits[side][p] = 0;
+        end
+      end
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int edge_index = 1; edge_index <= 10; edge_index++) begin
+          for (int side = 0; side < 2; side++) begin
+            logic [31:0] data;
+            logic [31:0] old_value;
+            logic [9:0] address;
+            int reads_before;
+            int phase;
+            bit early;
+            string where;
+            data = {24'd0, 3'(edge_index), 1'b1, 4'(edge_index + kind)};
+            old_value = {24'd0, 3'(edge_index + 1), 1'b0, 4'(kind + 5)};
+            address = (kind == 2) ? 10'h200 + 10'(2 * edge_index) : 10'h001;
+            write_register(10'h004, 32'h0);
+            write_register(10'h001, (kind == 1) ? old_value : 32'h0);
+            phase = -1;
+            reads_before = 0;
+            ack_rise_time = -1.0;
+            ack_rise_edges = -1;
+            fork
+              begin
+                access(kind == 0, address, data, value);
+              end
+              begin
+                @(posedge reg_req);
+                if (side == 0) begin
+                  repeat (edge_index - 1) @(posedge clk_reg);
+                  #(20.026 - 0.3);
+                end else begin
+                  repeat (edge_index) @(posedge clk_reg);
+                  #(0.3);
+                end
+
+                // name the phase from the port state that the fall meets
+                case (dut.port_state)
+                  dut.PORT_IDLE: phase = reg_req && !reg_ack ? 0 : 5;
+                  dut.PORT_ISSUE: phase = 1;
+                  dut.PORT_WAIT: phase = dut.done_seen ? 3 : 2;
+                  default: phase = 4;
+                endcase
+                reads_before = buffer_reads;
+                core_fall_time = $realtime;
+                edges_after_fall = 0;
+                rst_core_n = 1'b0;
+                repeat (27) @(posedge clk_core);
+                release_core();
+              end
+            join
+
+            // performed before the reset when acknowledged before the fall or at its first two edges
+            early = (ack_rise_time >= 0.0 && ack_rise_time < core_fall_time)
+                  || (ack_rise_edges >= 1 && ack_rise_edges <= 2);
+            where = $sformatf("%s, fall %s clk_reg edge %0d (%s)", kind_names[kind], side ? "after" : "before",
+                              edge_index, phase_names[phase]);
+            hits[side][phase]++;
+            served_before += early;
+            served_after += !early;
+            case (kind)
+              0: check_read(10'h001, early ? 32'h0 : data, {where, ", CTRL read back"});
+              1: begin
+                if (value !== (early ? old_value : 32'h0)) begin
+                  fail($sformatf("%s: read gave %08h, acknowledged %s the reset", where, value,
+                                 early ? "before" : "after"));
+                end
+              end
+              default: begin
+                if (value !== buffer_word(3'd0, 8'(edge_index))) begin
+                  fail($sformatf("%s: window read gave %08h", where, value));
+                end
+                if (buffer_reads - reads_before != (early ? 0 : 1)) begin
+                  fail($sformatf("%s: %0d buffer reads after the fall, acknowledged %s the reset", where,
+                                 buffer_reads - reads_before, early ? "before" : "after"));
+                end
+              end
+            endcase
+          end
+        end
+      end
+      $display("  %0d accesses acknowledged before the core reset, %0d served after it", served_before,
+               served_after);
+      for (int side = 0; side < 2; side++) begin
+        $display("  fall %s the edge: request %0d, issue %0d, wait %0d, answer %0d, acknowledge %0d, idle %0d",
+                 side ? "after " : "before", hits[side][0], hits[side][1], hits[side][2], hits[side][3],
+                 hits[side][4], hits[side][5]);
+        for (int p = 1; p < 5; p++) begin
+          if (hits[side][p] == 0) begin
+            fail($sformatf("the core reset never fell %s an edge in phase %s", side ? "after" : "before",
+                           phase_names[p]));
+          end
+        end
+      end
+      if (served_before == 0 || served_after == 0) begin
+        fail("the edge sweep missed one of the two outcomes");
+      end
+    end
+
     $display("reg_bank: both resets together");
     for (int trial = 0; trial < 50; trial++) begin
       int delay;
@@ -736,6 +890,8 @@ module tb_reg_bank;
 
     $display("reg_bank: %0d register reset trials, %0d abandoned accesses, %0d writes landed",
              check_count, abandoned_count, written_count);
+    $display("reg_bank: core_ready changed %0d times, %0d of them between clk_reg edges", core_ready_changes,
+             core_ready_off_edge);
     if (abandoned_count < 20) begin
       fail("too few accesses abandoned by a register reset");
     end
