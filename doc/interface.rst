@@ -354,9 +354,9 @@ Resets
 
 Each reset is active low and asserted asynchronously. You must hold it for at least 200 ns, which is at least
 27 ``clk_core``, 20 ``clk_fe`` and 10 ``clk_reg`` cycles, with every clock running. No port accepts a transfer
-while the logic behind it is in reset. The edges of a clock after a release are counted from the first edge
-that follows the rise of the reset by at least 1 ns. A rise closer to an edge than that can be taken one edge
-later, because the release passes a synchronizer.
+while the logic behind it is in reset. The edges of a clock after a reset falls or rises are counted from the
+first edge that follows that fall or rise by at least 1 ns. A change closer to an edge than that can be taken
+one edge later, because it passes a synchronizer.
 
 ==============  =========================  ====================  ======================  ==========================
 Reset           Samples                    Descriptors           Soft symbols            Register port
@@ -374,12 +374,12 @@ Reset           Samples                    Descriptors           Soft symbols   
    by a marker. Samples that arrive while the core is in reset, and at the first two ``clk_fe`` edges after
    the release, are dropped but advance the counts, and they are not counted as drops. From the third
    ``clk_fe`` edge on, samples are stored again. ``dsc_ready`` rises a few cycles after the release.
-   ``reg_ack`` does not rise from the third ``clk_reg`` edge after the reset falls until two ``clk_reg``
-   cycles after the core's release. A register request that has not been acknowledged when the reset is
-   asserted is served after the release, against the state after the reset, and only then acknowledged. This
-   holds also where the core had performed the access just before the reset, so such a write is performed a
-   second time and is never lost. A request acknowledged before that third edge was performed before the
-   reset, and the reset clears its effect as it clears every register.
+   ``reg_ack`` can still rise at the first two ``clk_reg`` edges after the reset falls, and does not rise
+   from the third edge until two ``clk_reg`` cycles after the core's release. A request acknowledged before
+   that third edge was performed before the reset, and the reset clears its effect as it clears every
+   register. Every other request that was pending when the reset fell is served after the release, against
+   the state after the reset, and only then acknowledged. This holds also where the core had performed the
+   access just before the reset, so such a write is performed a second time and is never lost.
 
 ``rst_fe_n`` alone
    Restarts every sample count at 0 and flushes every buffer. Samples offered at the first two ``clk_fe``
@@ -449,8 +449,8 @@ Counter clear and an event in the same cycle       The clear takes effect and th
 STATUS_CLR and a new sticky event in one cycle     The bit stays set.
 Register access during ``rst_reg_n``               Ignored, no acknowledge.
 Register access during ``rst_core_n``              Waits, and is served after the release.
-Register access acknowledged just before           Performed before the reset. The reset clears what it wrote to a
-``rst_core_n``                                     register.
+Register access acknowledged before the third      Performed before the reset. The reset clears what it wrote to a
+``clk_reg`` edge after ``rst_core_n`` falls        register.
 Register access during ``rst_fe_n``                Served. POSITION shows every channel unknown, and a read of a
                                                    burst buffer returns 0 until both buffer sides are out of
                                                    reset.

@@ -98,9 +98,10 @@ Every crossing between the clock domains goes through one of these schemes:
 
 * Buffer pointers cross as Gray codes through two-flop synchronizers, in both directions.
 * The register request and its acknowledge cross as levels through two-flop synchronizers. Address, data and
-  read data are held stable by the four-phase protocol while the other side samples them. The core reset
-  reaches the ``clk_reg`` side through a ``sync_reset`` of its own, which asserts with the core reset and
-  releases two ``clk_reg`` edges after the core does. The acknowledge rises only while it is released.
+  read data are held stable by the four-phase protocol while the other side samples them. The output of
+  the core reset synchronizer reaches the ``clk_reg`` side as data through a two-flop synchronizer
+  (``core_ready``), which follows the core reset's fall and release two ``clk_reg`` edges later. The
+  acknowledge rises only while ``core_ready`` is high.
 * Each reset reaches its own domain through a ``sync_reset``, and both sides of the buffers take both buffer
   resets through two-flop synchronizers (see Resets).
 
@@ -596,7 +597,9 @@ update against the rule, not the choice of runs. A gap in the forwarded samples 
 jump in position) starts a new run. The sequencer reads idle samples only once more than IDLE_LAG = 32 of a
 channel are unread, so a descriptor up to 32 samples late still finds its start sample.
 
-Updates run only while CTRL enables adaptation, with the step code mu_e from CTRL. After a core reset the
+A run is collected only while CTRL enables adaptation, and its update takes the step code mu_e that CTRL holds
+when the run's 24th sample is accepted. An update already under way when you write CTRL completes with that
+step code and writes back, so the new value applies from the next run. After a core reset the
 estimator writes all 256 words of its SRAM (taps 0 except h_23 = 4,096 + j0, state 0), which takes 256 cycles.
 Seeds and register accesses to the ingress SRAM wait for it.
 
@@ -653,8 +656,10 @@ Effect of each reset alone
    Clears only the register port's handshake in the ``clk_reg`` domain. A core-side access already started
    completes and its result is dropped. Register contents belong to the core domain and are kept.
 
-A register request that meets ``rst_core_n`` before its acknowledge is withdrawn on the ``clk_reg`` side as
-soon as the core reset reaches it, and issued again once the core is out of reset. The core then performs it
+The register port samples the core reset as data in ``clk_reg`` (``core_ready``), so every flop of the port
+sees the reset's fall and release at the same edge. An answer that reaches the port before ``core_ready``
+falls was given before the reset, and its request is acknowledged. A request still waiting for its answer when
+``core_ready`` falls is withdrawn and issued again once the core is out of reset. The core then performs it
 against the reset state, also when it had performed it just before the reset, and only then is it
 acknowledged.
 
@@ -674,7 +679,7 @@ Reset           Must clear                                     Needs            
 ``rst_core_n``  core flops, asynchronous clear                 immediate             27 ``clk_core``
 \               core buffer side, 2 + 3 stages, then clear     7 ``clk_core``        27 ``clk_core``
 \               fe buffer side, 2 + 1 stages, then clear       5 ``clk_fe``          20 ``clk_fe``
-\               register request withdrawn in ``clk_reg``      1 ``clk_reg``         10 ``clk_reg``
+\               register request withdrawn, 2 stages           3 ``clk_reg``         10 ``clk_reg``
 ``rst_fe_n``    fe flops, asynchronous clear                   immediate             20 ``clk_fe``
 \               fe buffer side, 2 + 2 stages, then clear       6 ``clk_fe``          20 ``clk_fe``
 \               core buffer side, 2 + 1 stages, then clear     5 ``clk_core``        27 ``clk_core``
@@ -1031,8 +1036,8 @@ A clean build leaves four warnings that point at possible hazards. None is one i
   ``test_mode`` passes the reset pins straight through, and the tester holds them inactive.
 * Synthesis builds a choice in front of a clear, or in front of what it takes for a synchronizer's first
   stage, from gates, because the glitch-free cell it wants is not in the kit. These are the test bypasses of
-  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset``,
-  ``u_burst_sequencer.u_fe_guard`` and ``u_reg_bank.u_core_ready`` at the top, ``u_reset`` in the engine),
+  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset`` and
+  ``u_burst_sequencer.u_fe_guard`` at the top, ``u_reset`` in the engine),
   ``test_mode ? rst_n : stage[1]``. Such a choice can pulse only when its select and an input change
   together. The select is ``test_mode``, which is constant within each mode (0 in ``func``, 1 in ``shift``),
   so neither mode sees a pulse. A change of ``test_mode`` itself can pulse every reset while the reset pins
