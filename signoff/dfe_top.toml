@@ -63,9 +63,24 @@ reason = "each engine releases the core reset through its own two-stage synchron
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_fe_n", "rst_reg_n", "u_core_reset.stage"]
+from = ["rst_core_n", "rst_fe_n", "rst_reg_n"]
+to = ["u_core_reset.stage", "u_fe_reset.stage", "u_reg_bank.u_reg_reset.stage"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each released through a two-stage synchronizer in its own domain; the other buffer domain and the register port take a second synchronizer of the same reset"
+reason = "each reset pin clears the reset synchronizer of its own domain at once, and the synchronizer releases it two edges after the pin rises"
+
+# Every other path of a reset pin ends in a data synchronizer, in its own domain or another one.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fe_n"]
+modes = ["func"]
+reason = "the buffer reset pins are sampled as data by two-flop synchronizers, so the logic that reads them sees the fall and the rise of each reset only at its own clock's edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage"]
+to = ["u_reg_bank.u_core_ready.meta"]
+modes = ["func"]
+reason = "the register port samples the core reset synchronizer's output as data (core_ready), so its fall and its release reach the port's logic only at clk_reg edges"
 
 [[crossing]]
 scheme = "synchroniser"
