@@ -2862,6 +2862,287 @@ module dfe_tb;
       check(checked >= 2, $sformatf("only %0d channels updated once on varying samples", checked));
     endtask
 
+    // Adaptation switched off during an update, and rst_fe_n under an offered descriptor
+
+    // The estimator's pins time the adapt_off run: an update starts when busy rises, and the cycle in
+    // which CTRL = 0 reaches adapt_enable, counted from that start, names the phase it met.
+    localparam int ADAPT_ACCUMULATE_CYCLES = 179;
+    int adapt_starts;
+    real adapt_start_ns;
+    int adapt_start_channel;
+    int adapt_off_cycle;
+    int adapt_off_channel;
+    real adapt_off_ns;
+    // descriptors that the MAC counts as transferred, taking dsc_ready at its output budget
+    int mac_transfers;
+    logic mac_ready;
+
+    // Name the phase of an update from the cycle at which adaptation was switched off
+    function string update_phase(input int cycle);
+      if (cycle < 0)
+        return "no update";
+      if (cycle < ADAPT_ACCUMULATE_CYCLES)
+        return "accumulating pass";
+      if (cycle < ADAPT_ACCUMULATE_CYCLES + 2)
+        return "update round";
+      return "write-back pass";
+    endfunction
+
+    // A copy of a channel's model advanced by updates on its constant sample, the last one at last_mu
+    function ingress_model advanced(input int c, input int updates, input int mu, input int last_mu);
+      ingress_model result;
+      int u_i[TAPS];
+      int u_q[TAPS];
+      result = new();
+      result.h_i = ingress[c].h_i;
+      result.h_q = ingress[c].h_q;
+      result.count = ingress[c].count;
+      result.last_i = ingress[c].last_i;
+      result.last_q = ingress[c].last_q;
+      foreach (u_i[k]) begin
+        u_i[k] = constant_i[c];
+        u_q[k] = constant_q[c];
+      end
+      for (int n = 0; n < updates; n++)
+        result.update(u_i, u_q, (n == updates - 1) ? last_mu : mu);
+      return result;
+    endfunction
+
+    // Compare every channel that has updated, or every channel with all_channels, with whole updates
+    // at step code 4; a mismatch is followed by the model taking the words read
+    task adapt_off_compare(input bit all_channels, output int changed);
+      logic [31:0] data;
+      changed = 0;
+      select_window(SELECT_INGRESS);
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [63:0] words[14];
+        ingress_model expected;
+        ingress_model with_zero;
+        int updates;
+        bit same;
+        bit same_zero;
+        reg_read32(REG_WINDOW | 10'({8'(16 * c + 12), 1'b0}), data);
+        updates = int'(data) - ingress[c].count;
+        if (updates == 0 && !all_channels)
+          continue;
+        changed += (updates != 0);
+        if (updates < 0) begin
+          fail($sformatf("channel %0d: update count fell from %0d to %0d", c, ingress[c].count, int'(data)));
+          updates = 0;
+        end
+        for (int w = 0; w < 11; w++)
+          mem_read64(SELECT_INGRESS, 16 * c + w, words[w]);
+        mem_read64(SELECT_INGRESS, 16 * c + 13, words[13]);
+        expected = advanced(c, updates, 4, 4);
+        with_zero = advanced(c, updates, 4, 0);
+        same = 1'b1;
+        same_zero = updates > 0;
+        for (int w = 0; w < 11; w++) begin
+          same &= words[w] === expected.word(w);
+          same_zero &= words[w] === with_zero.word(w);
+        end
+        if (updates > 0) begin
+          same &= words[13] === expected.word(13);
+          same_zero &= words[13] === with_zero.word(13);
+        end
+        if (same) begin
+          ingress[c] = expected;
+          ingress[c].count = int'(data);
+          continue;
+        end
+        fail($sformatf("channel %0d: taps after %0d updates (%0d new) are not those of whole updates at step code 4%s",
+                       c, int'(data), updates, same_zero ? ", but of one more at step code 0" : ""));
+        for (int w = 0; w < 11; w++)
+          if (words[w] !== expected.word(w)) begin
+            progress($sformatf("channel %0d: ingress word %0d reads %h, expected %h", c, w, words[w],
+                               expected.word(w)));
+            break;
+          end
+        begin
+          logic [671:0] taps;
+          for (int w = 0; w < 10; w++)
+            taps[64 * w +: 64] = words[w];
+          taps[640 +: 32] = words[10][31:0];
+          ingress[c].unpack_taps(taps);
+          ingress[c].count = int'(data);
+          ingress[c].last_i = signed_field(64'(words[13][11:0]), 12);
+          ingress[c].last_q = signed_field(64'(words[13][27:16]), 12);
+        end
+      end
+    endtask
+
+    // Write CTRL = 0 so that adapt_enable falls at cycle target of the next update. The request is raised at
+    // the falling clk_reg edge before the rising edge that, after the latency measured so far, gives
+    // that cycle.
+    task adapt_off_aim(input int target, inout real latency_ns);
+      int starts;
+      real sample_ns;
+      real request_edge_ns;
+      starts = adapt_starts;
+      while (adapt_starts == starts)
+        @(negedge clk_core);
+      sample_ns = adapt_start_ns + target * core_period - latency_ns;
+      forever begin
+        @(negedge clk_reg);
+        if ($realtime + REG_PERIOD >= sample_ns)
+          break;
+      end
+      request_edge_ns = $realtime + REG_PERIOD / 2.0;
+      adapt_off_cycle = -2;
+      adapt_off_ns = -1.0;
+      run.reg_now = 1'b1;
+      reg_write32(REG_CTRL, 32'h0);
+      if (adapt_off_ns > 0.0)
+        latency_ns = adapt_off_ns - request_edge_ns;
+    endtask
+
+    // Test: CTRL = 0 written in each phase of an update, every channel on its own constant idle sample
+    task test_adapt_off();
+      int targets[$];
+      int hits[3];
+      real latency_ns;
+      int trial;
+      int changed;
+      int only_target;
+      run.watchdog_ns = 2000000.0;
+      adapt_starts = 0;
+      adapt_start_ns = 0.0;
+      adapt_start_channel = -1;
+      adapt_off_cycle = -2;
+      adapt_off_channel = -1;
+      adapt_off_ns = -1.0;
+      bring_up();
+      reg_write32(REG_CTRL, 32'h0);
+      wait_status(32'h10, 32'h10, 20000.0, "estimator initialized");
+
+      // write random taps to every channel, then start the constant samples
+      progress("adapt_off: random ingress taps");
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          logic [31:0] h;
+          h = mix(c, k, 41);
+          ingress[c].h_i[k] = int'(h[12:0]) - 4096;
+          ingress[c].h_q[k] = int'(h[28:16]) - 4096;
+        end
+        for (int w = 0; w < 11; w++)
+          mem_write64(SELECT_INGRESS, 16 * c + w, ingress[c].word(w));
+        style[c] = STYLE_CONSTANT;
+        constant_i[c] = (c % 2 == 0) ? 150 + 23 * c : -150 - 23 * c;
+        constant_q[c] = (c % 3 == 0) ? 90 + 11 * c : -90 - 11 * c;
+        channel_start(c);
+      end
+
+      // The first switch-off falls mid-pass and measures the latency. A target that lands in another phase
+      // is aimed at again, up to four times. +adapt_target=N aims at one cycle only.
+      targets = {81, 12, 176, ADAPT_ACCUMULATE_CYCLES, ADAPT_ACCUMULATE_CYCLES + 1, 186, 280, 372};
+      if ($value$plusargs("adapt_target=%d", only_target))
+        targets = {only_target};
+      foreach (hits[k])
+        hits[k] = 0;
+      latency_ns = 50.0;
+      trial = 0;
+      foreach (targets[i]) begin
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          string phase;
+          int landed;
+          reg_write32(REG_CTRL, 32'h90);
+          #(20000.0 + 1000.0 * (mix(trial, 7, 3) % 5));
+          adapt_off_aim(targets[i], latency_ns);
+          landed = adapt_off_cycle;
+          phase = update_phase(landed);
+          progress($sformatf("adapt_off: trial %0d aimed at cycle %0d of an update, CTRL = 0 reached cycle %0d (%s) of channel %0d",
+                             trial, targets[i], landed, phase, adapt_off_channel));
+          wait_status(32'h10, 32'h10, 20000.0, "estimator idle after adaptation off");
+          adapt_off_compare(1'b0, changed);
+          progress($sformatf("adapt_off: %0d channels updated in trial %0d", changed, trial));
+          trial++;
+          if (landed >= 0)
+            hits[(landed < ADAPT_ACCUMULATE_CYCLES) ? 0 : ((landed < ADAPT_ACCUMULATE_CYCLES + 2) ? 1 : 2)]++;
+          if (update_phase(landed) == update_phase(targets[i]))
+            break;
+        end
+      end
+
+      // every channel's words, whether or not it updated in the last trial
+      adapt_off_compare(1'b1, changed);
+      progress($sformatf("adapt_off: switch-offs in the accumulating pass %0d, the update round %0d, the write-back pass %0d",
+                         hits[0], hits[1], hits[2]));
+      foreach (hits[k])
+        check(hits[k] > 0 || targets.size() == 1, $sformatf("adapt_off: no switch-off in the %s", update_phase(k == 0 ? 0 : (k == 1 ?
+                                     ADAPT_ACCUMULATE_CYCLES : ADAPT_ACCUMULATE_CYCLES + 2))));
+    endtask
+
+    // Hold rst_fe_n for its minimum length, falling offset_ns before a clk_core edge at which a descriptor
+    // is offered with dsc_ready high
+    task fe_fall_before_edge(input real offset_ns, output real lead_ns);
+      real fall_ns;
+      forever begin
+        @(posedge clk_core);
+        #(0.01);
+        if (dsc_ready === 1'b1 && (dsc_queue.size() > 0 || dsc_valid === 1'b1))
+          break;
+      end
+      #(core_period - 0.01 - offset_ns);
+      rst_fe_n = 1'b0;
+      fall_ns = $realtime;
+      @(posedge clk_core);
+      lead_ns = $realtime - fall_ns;
+      #(RESET_NS - lead_ns);
+      while (!clear_at($realtime, 2))
+        #(0.25);
+      rst_fe_n = 1'b1;
+    endtask
+
+    // Test: rst_fe_n falling at several offsets before a clk_core edge while descriptors are offered.
+    // Every descriptor that the MAC counts as transferred must have exactly one outcome.
+    task test_reset_fe_ready();
+      real offsets[$];
+      real only_offset;
+      logic [31:0] data;
+      run.watchdog_ns = 200000.0;
+      bring_up();
+      offsets = {0.3, 1.0, 2.0, 3.0, 4.0, 5.5, 6.8};
+      if ($value$plusargs("offset_ns=%f", only_offset))
+        offsets = {only_offset};
+      foreach (offsets[i]) begin
+        int transfers_before;
+        int outcomes;
+        real lead_ns;
+        transfers_before = mac_transfers;
+        outcomes = 0;
+        for (int k = 0; k < 12; k++) begin
+          burst_t b;
+          if (k % 2 == 0) begin
+            b = new_burst(k, 0, 20, 1'b0, 0, MALFORMED);
+            b.modulation = 3;
+          end
+          else
+            b = new_burst(k, 0, 0, 1'b0, 0, SHORT);
+          dsc_queue.push_back(b);
+        end
+        repeat (2)
+          @(posedge clk_core);
+        fe_fall_before_edge(offsets[i], lead_ns);
+        while (dsc_queue.size() > 0 || dsc_valid === 1'b1)
+          @(posedge clk_core);
+        repeat (20)
+          @(posedge clk_core);
+        for (int k = 0; k < 6; k++) begin
+          reg_read32(REG_REJECT + 10'(k), data);
+          outcomes += int'(data[15:0]);
+        end
+        reg_read32(REG_ACCEPTED, data);
+        outcomes += int'(data[15:0]);
+        progress($sformatf("reset_fe_ready: rst_fe_n fell %0.2f ns before a clk_core edge: %0d descriptors transferred at the port, %0d outcomes",
+                           lead_ns, mac_transfers, outcomes));
+        check(outcomes == mac_transfers, $sformatf("reset_fe_ready: %0d descriptors transferred at the port but %0d outcomes counted",
+                                                   mac_transfers, outcomes));
+        check(mac_transfers - transfers_before == 12, $sformatf("reset_fe_ready: %0d transfers at the port for 12 descriptors",
+                                                                mac_transfers - transfers_before));
+      end
+      check_counters("reset_fe_ready");
+    endtask
+
     // Test: register window, context access and the estimator
     task test_registers();
       logic [31:0] data;
@@ -3773,6 +4054,73 @@ module dfe_tb;
   end
 
 
+  // Port edges: an output of clk_core or clk_reg changes only at a rising edge of its own clock, unless the
+  // reset of that domain is asserted
+  localparam real DESCRIPTOR_BUDGET_NS = 4.0;
+  real core_rise_ns = -1.0;
+  real reg_rise_ns = -1.0;
+
+  always @(posedge clk_core)
+    core_rise_ns = $realtime;
+
+  always @(posedge clk_reg)
+    reg_rise_ns = $realtime;
+
+  always @(dsc_ready or sym_valid or sym_data) begin
+    if (run.judging && rst_core_n === 1'b1 && $realtime != core_rise_ns)
+      proc.fail($sformatf("clk_core output changed %0.3f ns after a clk_core edge: dsc_ready %b, sym_valid %b, sym_data %h",
+                          $realtime - core_rise_ns, dsc_ready, sym_valid, sym_data));
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (run.judging && rst_reg_n === 1'b1 && $realtime != reg_rise_ns)
+      proc.fail($sformatf("clk_reg output changed %0.3f ns after a clk_reg edge: reg_ack %b, reg_rdata %h",
+                          $realtime - reg_rise_ns, reg_ack, reg_rdata));
+  end
+
+  // Count descriptors as the MAC does, with dsc_ready taken at its output budget after each clk_core edge
+  initial begin
+    proc.mac_ready = 1'b0;
+    forever begin
+      @(posedge clk_core);
+      if (run.judging && rst_core_n === 1'b1 && dsc_valid === 1'b1 && proc.mac_ready === 1'b1)
+        proc.mac_transfers++;
+      #(DESCRIPTOR_BUDGET_NS);
+      proc.mac_ready = dsc_ready;
+    end
+  end
+
+  // Follow the estimator's updates at its pins, to aim and name the switch-offs of the adapt_off run
+  initial begin
+    int cycle;
+    logic busy_before;
+    logic enable_before;
+    cycle = -1;
+    busy_before = 1'b1;
+    enable_before = 1'b0;
+    forever begin
+      @(negedge clk_core);
+      if (dut.u_ingress_estimator.busy === 1'b1 && busy_before !== 1'b1) begin
+        cycle = 0;
+        proc.adapt_starts++;
+        proc.adapt_start_ns = last_edge[0];
+        proc.adapt_start_channel = int'(dut.u_ingress_estimator.idle_take_channel);
+      end
+      else if (dut.u_ingress_estimator.busy === 1'b1)
+        cycle++;
+      else
+        cycle = -1;
+      if (dut.u_ingress_estimator.adapt_enable === 1'b0 && enable_before === 1'b1) begin
+        proc.adapt_off_cycle = cycle;
+        proc.adapt_off_channel = (cycle >= 0) ? proc.adapt_start_channel : -1;
+        proc.adapt_off_ns = last_edge[0];
+      end
+      busy_before = dut.u_ingress_estimator.busy;
+      enable_before = dut.u_ingress_estimator.adapt_enable;
+    end
+  end
+
+
   // Track how many samples each channel has waiting, seen from the ports
   initial begin
     forever begin
@@ -3912,6 +4260,8 @@ module dfe_tb;
         run.watchdog_ns = 200000.0;
         proc.test_reset_all();
       end
+      "adapt_off": proc.test_adapt_off();
+      "reset_fe_ready": proc.test_reset_fe_ready();
       default: proc.fail($sformatf("unknown test %s", test_name));
     endcase
     proc.finish_run();
