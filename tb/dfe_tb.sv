@@ -2864,15 +2864,7 @@ module dfe_tb;
 
     // Adaptation switched off during an update, and rst_fe_n under an offered descriptor
 
-    // The estimator's pins time the adapt_off run: an update starts when busy rises, and the cycle in
-    // which CTRL = 0 reaches adapt_enable, counted from that start, names the phase it met.
     localparam int ADAPT_ACCUMULATE_CYCLES = 179;
-    int adapt_starts;
-    real adapt_start_ns;
-    int adapt_start_channel;
-    int adapt_off_cycle;
-    int adapt_off_channel;
-    real adapt_off_ns;
     // descriptors that the MAC counts as transferred, taking dsc_ready at its output budget
     int mac_transfers;
     logic mac_ready;
@@ -3005,12 +2997,10 @@ module dfe_tb;
       int changed;
       int only_target;
       run.watchdog_ns = 2000000.0;
-      adapt_starts = 0;
-      adapt_start_ns = 0.0;
-      adapt_start_channel = -1;
-      adapt_off_cycle = -2;
-      adapt_off_channel = -1;
-      adapt_off_ns = -1.0;
+      if (!adapt_probe) begin
+        fail("adapt_off needs the estimator probe of tests/cases/extra_runs");
+        return;
+      end
       bring_up();
       reg_write32(REG_CTRL, 32'h0);
       wait_status(32'h10, 32'h10, 20000.0, "estimator initialized");
@@ -4090,35 +4080,15 @@ module dfe_tb;
     end
   end
 
-  // Follow the estimator's updates at its pins, to aim and name the switch-offs of the adapt_off run
-  initial begin
-    int cycle;
-    logic busy_before;
-    logic enable_before;
-    cycle = -1;
-    busy_before = 1'b1;
-    enable_before = 1'b0;
-    forever begin
-      @(negedge clk_core);
-      if (dut.u_ingress_estimator.busy === 1'b1 && busy_before !== 1'b1) begin
-        cycle = 0;
-        proc.adapt_starts++;
-        proc.adapt_start_ns = last_edge[0];
-        proc.adapt_start_channel = int'(dut.u_ingress_estimator.idle_take_channel);
-      end
-      else if (dut.u_ingress_estimator.busy === 1'b1)
-        cycle++;
-      else
-        cycle = -1;
-      if (dut.u_ingress_estimator.adapt_enable === 1'b0 && enable_before === 1'b1) begin
-        proc.adapt_off_cycle = cycle;
-        proc.adapt_off_channel = (cycle >= 0) ? proc.adapt_start_channel : -1;
-        proc.adapt_off_ns = last_edge[0];
-      end
-      busy_before = dut.u_ingress_estimator.busy;
-      enable_before = dut.u_ingress_estimator.adapt_enable;
-    end
-  end
+  // The adapt_off run is aimed by a probe bound into the estimator, which sets these: the start of each
+  // update, its channel, and the cycle of that update at which CTRL = 0 reached the estimator
+  bit adapt_probe = 1'b0;
+  int adapt_starts = 0;
+  real adapt_start_ns = 0.0;
+  int adapt_start_channel = -1;
+  int adapt_off_cycle = -2;
+  int adapt_off_channel = -1;
+  real adapt_off_ns = -1.0;
 
 
   // Track how many samples each channel has waiting, seen from the ports
