@@ -3062,22 +3062,33 @@ module dfe_tb;
                                      ADAPT_ACCUMULATE_CYCLES : ADAPT_ACCUMULATE_CYCLES + 2))));
     endtask
 
-    // Hold rst_fe_n for its minimum length, falling offset_ns before a clk_core edge at which a descriptor
-    // is offered with dsc_ready high
-    task fe_fall_before_edge(input real offset_ns, output real lead_ns);
+    // Hold rst_fe_n for its minimum length, falling offset_ns before a clk_core edge at which dsc_ready is
+    // high and, with offered, a descriptor is offered. dsc_ready must be low from the fourth edge on.
+    task fe_fall_before_edge(input real offset_ns, input bit offered, output real lead_ns, output int low_edge);
       real fall_ns;
       forever begin
         @(posedge clk_core);
         #(0.01);
-        if (dsc_ready === 1'b1 && (dsc_queue.size() > 0 || dsc_valid === 1'b1))
+        if (dsc_ready === 1'b1 && (offered ? (dsc_queue.size() > 0 || dsc_valid === 1'b1)
+                                           : (dsc_queue.size() == 0 && dsc_valid !== 1'b1)))
           break;
       end
       #(core_period - 0.01 - offset_ns);
       rst_fe_n = 1'b0;
       fall_ns = $realtime;
-      @(posedge clk_core);
-      lead_ns = $realtime - fall_ns;
-      #(RESET_NS - lead_ns);
+      low_edge = 0;
+      for (int edge_count = 1; edge_count <= FE_RESET_READY_EDGE + 2; edge_count++) begin
+        @(posedge clk_core);
+        if (edge_count == 1)
+          lead_ns = $realtime - fall_ns;
+        #(0.01);
+        if (dsc_ready === 1'b0 && low_edge == 0)
+          low_edge = edge_count;
+        if (edge_count >= FE_RESET_READY_EDGE)
+          check(dsc_ready === 1'b0, $sformatf("reset_fe_ready: dsc_ready high after clk_core edge %0d of rst_fe_n",
+                                              edge_count));
+      end
+      #(RESET_NS - ($realtime - fall_ns));
       while (!clear_at($realtime, 2))
         #(0.25);
       rst_fe_n = 1'b1;
@@ -3097,6 +3108,7 @@ module dfe_tb;
       foreach (offsets[i]) begin
         int transfers_before;
         int outcomes;
+        int low_edge;
         real lead_ns;
         transfers_before = mac_transfers;
         outcomes = 0;
@@ -3112,11 +3124,18 @@ module dfe_tb;
         end
         repeat (2)
           @(posedge clk_core);
-        fe_fall_before_edge(offsets[i], lead_ns);
+        fe_fall_before_edge(offsets[i], 1'b1, lead_ns, low_edge);
         while (dsc_queue.size() > 0 || dsc_valid === 1'b1)
           @(posedge clk_core);
         repeat (20)
           @(posedge clk_core);
+        progress($sformatf("reset_fe_ready: offered, dsc_ready low from clk_core edge %0d after the fall", low_edge));
+
+        // once more with no descriptor offered, so that no capture lowers dsc_ready
+        fe_fall_before_edge(offsets[i], 1'b0, lead_ns, low_edge);
+        repeat (20)
+          @(posedge clk_core);
+        progress($sformatf("reset_fe_ready: idle, dsc_ready low from clk_core edge %0d after the fall", low_edge));
         for (int k = 0; k < 6; k++) begin
           reg_read32(REG_REJECT + 10'(k), data);
           outcomes += int'(data[15:0]);
