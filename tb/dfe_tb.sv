@@ -2868,6 +2868,8 @@ module dfe_tb;
     // descriptors that the MAC counts as transferred, taking dsc_ready at its output budget
     int mac_transfers;
     logic mac_ready;
+    // updates of each channel found by the last comparison
+    int updates_seen[CHANNELS];
 
     // Name the phase of an update from the cycle at which adaptation was switched off
     function string update_phase(input int cycle);
@@ -2915,6 +2917,7 @@ module dfe_tb;
         bit same_zero;
         reg_read32(REG_WINDOW | 10'({8'(16 * c + 12), 1'b0}), data);
         updates = int'(data) - ingress[c].count;
+        updates_seen[c] = updates;
         if (updates == 0 && !all_channels)
           continue;
         changed += (updates != 0);
@@ -3045,6 +3048,10 @@ module dfe_tb;
           wait_status(32'h10, 32'h10, 20000.0, "estimator idle after adaptation off");
           adapt_off_compare(1'b0, changed);
           progress($sformatf("adapt_off: %0d channels updated in trial %0d", changed, trial));
+          if (landed >= 0)
+            check(updates_seen[adapt_off_channel] > 0,
+                  $sformatf("adapt_off: channel %0d did not complete the update under way when adaptation was switched off",
+                            adapt_off_channel));
           trial++;
           if (landed >= 0)
             hits[(landed < ADAPT_ACCUMULATE_CYCLES) ? 0 : ((landed < ADAPT_ACCUMULATE_CYCLES + 2) ? 1 : 2)]++;
