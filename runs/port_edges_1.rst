@@ -3,7 +3,7 @@ Port edges and adaptation switch-off
 
 Three new checks look for faults in how the block treats a change that comes from another clock domain or
 from a register write while work is under way. Each was run on the RTL of a1b2fb1, which none of these commits
-changes, with the testbenches of 1127672. All three fail there, as expected. Each check was also seen to pass
+changes, with the testbenches of this record's commit. All three fail there, as expected. Each check was also seen to pass
 on a local edit that repairs the fault or stands for a correct design. These edits were not committed, because
 the repairs belong to the RTL.
 
@@ -47,6 +47,14 @@ passes the full run in 24 s (712 us simulated) with every phase met:
    380.35 us: adapt_off: trial 4 aimed at cycle 180 of an update, CTRL = 0 reached cycle 179 (update round) of channel 11
    711.53 us: adapt_off: switch-offs in the accumulating pass 3, the update round 2, the write-back pass 3
    BENCH PASS
+
+A second local edit, on top of the first, abandons the update when adaptation is switched off in the
+accumulating pass. The taps then stay whole updates, and the check that the update under way completes fails
+instead:
+
+.. code-block:: text
+
+   BENCH FAIL: at 149934.1 ns: adapt_off: channel 5 did not complete the update under way when adaptation was switched off
 
 The run needs the estimator probe of ``tests/cases/extra_runs`` to place its write, and takes 24 to 28 s in
 Verilator, so it stays out of the design description.
@@ -152,7 +160,7 @@ Not checked
 -----------
 
 * No check sees two flops take one change on different sides of an edge. The edge checks stand for it.
-* The local edits that pass ``adapt_off`` and ``reset_fe_ready`` ran in Verilator only, and the ten runs of
+* The local edits that pass ``adapt_off`` and ``reset_fe_ready`` ran in Verilator only, and the eight runs of
   the list other than ``reset_reg``, ``reset_core``, ``reset_fe`` and ``workload`` were not run in four
   states with the monitor.
 * The phase coverage checks (every phase met in ``adapt_off``, and issue, wait, answer and acknowledge from
