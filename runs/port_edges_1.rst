@@ -2,15 +2,15 @@ Port edges and adaptation switch-off
 ====================================
 
 Three new checks look for faults in how the block treats a change that comes from another clock domain or
-from a register write while work is under way. Each was run on the RTL of a1b2fb1, which none of these commits
-changes, with the testbenches of this record's commit. All three fail there, as expected. Each check was also seen to pass
-on a local edit that repairs the fault or stands for a correct design. These edits were not committed, because
-the repairs belong to the RTL.
+from a register write while work is under way. Each was run on the RTL of a1b2fb1, which none of these
+commits changes, with the testbenches of this record's commit. All three fail there, as expected. Each part
+of them was also seen to pass, on the current RTL or on a local edit that repairs the fault or stands for a
+correct design. These edits were not committed, because the repairs belong to the RTL.
 
 Adaptation switched off during an update
 ----------------------------------------
 
-``adapt_off`` (tb/README.rst, section Adaptation switched off during an update) writes CTRL = 0 in a chosen
+``adapt_off`` (Testbenches, section Adaptation switched off during an update) writes CTRL = 0 in a chosen
 cycle of an estimator update and compares every channel's taps with whole updates at step code 4. On the
 current RTL the update in flight finishes with step code 0 whenever CTRL = 0 reaches the estimator in the
 accumulating pass or in the round cycle after it, because ``ingress_estimator.sv`` loads the step shift from
