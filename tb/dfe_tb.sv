@@ -2868,6 +2868,8 @@ module dfe_tb;
     // descriptors that the MAC counts as transferred, taking dsc_ready at its output budget
     int mac_transfers;
     logic mac_ready;
+    // updates of each channel found by the last comparison
+    int updates_seen[CHANNELS];
 
     // Name the phase of an update from the cycle at which adaptation was switched off
     function string update_phase(input int cycle);
@@ -2915,6 +2917,7 @@ module dfe_tb;
         bit same_zero;
         reg_read32(REG_WINDOW | 10'({8'(16 * c + 12), 1'b0}), data);
         updates = int'(data) - ingress[c].count;
+        updates_seen[c] = updates;
         if (updates == 0 && !all_channels)
           continue;
         changed += (updates != 0);
@@ -3045,6 +3048,10 @@ module dfe_tb;
           wait_status(32'h10, 32'h10, 20000.0, "estimator idle after adaptation off");
           adapt_off_compare(1'b0, changed);
           progress($sformatf("adapt_off: %0d channels updated in trial %0d", changed, trial));
+          if (landed >= 0)
+            check(updates_seen[adapt_off_channel] > 0,
+                  $sformatf("adapt_off: channel %0d did not complete the update under way when adaptation was switched off",
+                            adapt_off_channel));
           trial++;
           if (landed >= 0)
             hits[(landed < ADAPT_ACCUMULATE_CYCLES) ? 0 : ((landed < ADAPT_ACCUMULATE_CYCLES + 2) ? 1 : 2)]++;
@@ -3062,22 +3069,33 @@ module dfe_tb;
                                      ADAPT_ACCUMULATE_CYCLES : ADAPT_ACCUMULATE_CYCLES + 2))));
     endtask
 
-    // Hold rst_fe_n for its minimum length, falling offset_ns before a clk_core edge at which a descriptor
-    // is offered with dsc_ready high
-    task fe_fall_before_edge(input real offset_ns, output real lead_ns);
+    // Hold rst_fe_n for its minimum length, falling offset_ns before a clk_core edge at which dsc_ready is
+    // high and, with offered, a descriptor is offered. dsc_ready must be low from the fourth edge on.
+    task fe_fall_before_edge(input real offset_ns, input bit offered, output real lead_ns, output int low_edge);
       real fall_ns;
       forever begin
         @(posedge clk_core);
         #(0.01);
-        if (dsc_ready === 1'b1 && (dsc_queue.size() > 0 || dsc_valid === 1'b1))
+        if (dsc_ready === 1'b1 && (offered ? (dsc_queue.size() > 0 || dsc_valid === 1'b1)
+                                           : (dsc_queue.size() == 0 && dsc_valid !== 1'b1)))
           break;
       end
       #(core_period - 0.01 - offset_ns);
       rst_fe_n = 1'b0;
       fall_ns = $realtime;
-      @(posedge clk_core);
-      lead_ns = $realtime - fall_ns;
-      #(RESET_NS - lead_ns);
+      low_edge = 0;
+      for (int edge_count = 1; edge_count <= FE_RESET_READY_EDGE + 2; edge_count++) begin
+        @(posedge clk_core);
+        if (edge_count == 1)
+          lead_ns = $realtime - fall_ns;
+        #(0.01);
+        if (dsc_ready === 1'b0 && low_edge == 0)
+          low_edge = edge_count;
+        if (edge_count >= FE_RESET_READY_EDGE)
+          check(dsc_ready === 1'b0, $sformatf("reset_fe_ready: dsc_ready high after clk_core edge %0d of rst_fe_n",
+                                              edge_count));
+      end
+      #(RESET_NS - ($realtime - fall_ns));
       while (!clear_at($realtime, 2))
         #(0.25);
       rst_fe_n = 1'b1;
@@ -3097,6 +3115,7 @@ module dfe_tb;
       foreach (offsets[i]) begin
         int transfers_before;
         int outcomes;
+        int low_edge;
         real lead_ns;
         transfers_before = mac_transfers;
         outcomes = 0;
@@ -3112,11 +3131,18 @@ module dfe_tb;
         end
         repeat (2)
           @(posedge clk_core);
-        fe_fall_before_edge(offsets[i], lead_ns);
+        fe_fall_before_edge(offsets[i], 1'b1, lead_ns, low_edge);
         while (dsc_queue.size() > 0 || dsc_valid === 1'b1)
           @(posedge clk_core);
         repeat (20)
           @(posedge clk_core);
+        progress($sformatf("reset_fe_ready: offered, dsc_ready low from clk_core edge %0d after the fall", low_edge));
+
+        // once more with no descriptor offered, so that no capture lowers dsc_ready
+        fe_fall_before_edge(offsets[i], 1'b0, lead_ns, low_edge);
+        repeat (20)
+          @(posedge clk_core);
+        progress($sformatf("reset_fe_ready: idle, dsc_ready low from clk_core edge %0d after the fall", low_edge));
         for (int k = 0; k < 6; k++) begin
           reg_read32(REG_REJECT + 10'(k), data);
           outcomes += int'(data[15:0]);
