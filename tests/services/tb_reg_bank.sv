@@ -195,9 +195,16 @@ module tb_reg_bank;
     end
   end
 
+  // clk_reg edges since the last core reset fall, and the count at which reg_ack last rose
+  realtime core_fall_time = -1.0;
+  int edges_after_fall = 0;
+  int ack_rise_edges = -1;
+  realtime ack_rise_time = -1.0;
+
   // reg_ack must stay low during the register reset, and must not rise at an edge where the core
-  // reset, raw or synchronized, is asserted. Judge from the second edge: a reset held from time 0
-  // has no falling edge, so it acts only at the first one.
+  // reset, raw or synchronized, is asserted, except at the first two edges after the core reset falls.
+  // Judge from the second edge: a reset held from time 0 has no falling edge, so it acts only at the
+  // first one.
   logic ack_before = 1'b0;
   logic core_out_before = 1'b0;
   bit first_edge_passed = 1'b0;
@@ -206,7 +213,8 @@ module tb_reg_bank;
     if (first_edge_passed && !rst_reg_n && reg_ack) begin
       fail("reg_ack high during the register reset");
     end
-    if (first_edge_passed && reg_ack && !ack_before && !core_out_before) begin
+    if (first_edge_passed && reg_ack && !ack_before && !core_out_before
+        && !(ack_rise_time > core_fall_time && ack_rise_edges <= 2)) begin
       fail("reg_ack rose during the core reset");
     end
     ack_before = reg_ack;
@@ -239,14 +247,23 @@ module tb_reg_bank;
     end
   end
 
-  // clk_reg edges since the last core reset fall, and the count at which reg_ack last rose
-  realtime core_fall_time = -1.0;
-  int edges_after_fall = 0;
-  int ack_rise_edges = -1;
-  realtime ack_rise_time = -1.0;
-  always @(posedge clk_reg) begin
-    edges_after_fall++;
+  always @(negedge rst_core_n) begin
+    core_fall_time = $realtime;
+    edges_after_fall = 0;
   end
+
+  // count the edges from the first one at least 1 ns after the fall
+  always @(posedge clk_reg) begin
+    if ($realtime - core_fall_time >= 1.0) begin
+      edges_after_fall++;
+    end
+  end
+
+  // acknowledged before the core reset fell, or at the first two edges after it, an edge closer than
+  // 1 ns to the fall counting as before it
+  function automatic bit acknowledged_early();
+    return ack_rise_time >= 0.0 && (ack_rise_time < core_fall_time || ack_rise_edges <= 2);
+  endfunction
 
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
@@ -673,6 +690,8 @@ module tb_reg_bank;
       bit acknowledged;
       delay = $urandom_range(300, 1);
       write_register(10'h001, 32'h0000_00E0);
+      ack_rise_time = -1.0;
+      ack_rise_edges = -1;
       fork
         begin
           access(1'b0, 10'h001, 32'h0, value);
@@ -685,6 +704,7 @@ module tb_reg_bank;
           release_core();
         end
       join
+      acknowledged |= acknowledged_early();
       // a read acknowledged before the reset has the old value, any other runs after the release
       if (value !== (acknowledged ? 32'h0000_00E0 : 32'h0)) begin
         fail($sformatf("read across a core reset gave %08h (acknowledged %0b)", value, acknowledged));
@@ -703,6 +723,8 @@ module tb_reg_bank;
         bit acknowledged;
         logic [31:0] data;
         data = 32'(cycle % 7 + 1);
+        ack_rise_time = -1.0;
+        ack_rise_edges = -1;
         fork
           begin
             access(1'b1, 10'h004, data, value);
@@ -717,6 +739,7 @@ module tb_reg_bank;
             release_core();
           end
         join
+        acknowledged |= acknowledged_early();
         check_read(10'h004, acknowledged ? 32'h0 : data,
                    $sformatf("MEM_SEL after a write met the core reset at cycle %0d", cycle));
         served_before += acknowledged;
@@ -734,6 +757,8 @@ module tb_reg_bank;
       bit acknowledged;
       logic [31:0] data;
       data = 32'(trial % 9 + 3);
+      ack_rise_time = -1.0;
+      ack_rise_edges = -1;
       fork
         begin
           access(1'b1, 10'h004, data, value);
@@ -748,6 +773,7 @@ module tb_reg_bank;
           release_core();
         end
       join
+      acknowledged |= acknowledged_early();
       check_read(10'h004, acknowledged ? 32'h0 : 32'(data & 32'hF),
                  $sformatf("MEM_SEL after a core reset behind the answer, trial %0d", trial));
     end
@@ -821,8 +847,7 @@ module tb_reg_bank;
             join
 
             // performed before the reset when acknowledged before the fall or at its first two edges
-            early = (ack_rise_time >= 0.0 && ack_rise_time < core_fall_time)
-                  || (ack_rise_edges >= 1 && ack_rise_edges <= 2);
+            early = acknowledged_early();
             where = $sformatf("%s, fall %s clk_reg edge %0d (%s)", kind_names[kind], side ? "after" : "before",
                               edge_index, phase_names[phase]);
             hits[side][phase]++;
