@@ -381,6 +381,20 @@ module dfe_tb;
   bit sixteen_reported;
   bit sixteen_stop;
 
+  // figures of the hold_sustained run: every channel's unread samples, the holds and the drops
+  int hold_peak_low[CHANNELS];
+  int hold_peak_high[CHANNELS];
+  real hold_peak_ns[CHANNELS];
+  int hold_reads[CHANNELS];
+  int hold_drops[CHANNELS];
+  real hold_length_ns;
+  int hold_count;
+  int hold_aborted;
+  real hold_drop_ns;
+  int hold_drop_hold;
+  bit hold_reported;
+  bit hold_stop;
+
 
   // Bench procedures, kept in a class so that the simulator compiles each once
   class bench_procedures;
@@ -2689,6 +2703,273 @@ module dfe_tb;
       check_counters("budget_sixteen");
     endtask
 
+    // Send the bunched arrival of hold_sustained. In cycles 10g to 10g + 9 of every hundred, lane 0 carries
+    // channel g and lane 1 channel g + 8, so each buffer takes one sample a cycle for 20 cycles.
+    task hold_bunch_samples();
+      int cycle;
+      cycle = 0;
+      forever begin
+        @(negedge clk_fe);
+        if (cycle % 100 < 80) begin
+          int g;
+          g = (cycle % 100) / 10;
+          smp_data = {lane_word(g + 8, serial[g + 8]), lane_word(g, serial[g])};
+          for (int c = g; c < CHANNELS; c += 8) begin
+            arrival[c].push_back($realtime);
+            serial[c]++;
+          end
+          smp_valid = 1'b1;
+        end
+        else begin
+          smp_valid = 1'b0;
+        end
+        cycle++;
+      end
+    endtask
+
+    // Offer the sustained workload's bursts on a channel: 40 to 240 symbols, each 1 to 8 samples after the end
+    // of the one before or, one time in five, right at it, half of them seeded, on any of the channel's contexts
+    task hold_traffic(input int c);
+      while (run.traffic_on) begin
+        burst_t b;
+        logic [31:0] h;
+        int length;
+        int slot;
+        int gap;
+        h = mix(c, next_start[c], 29);
+        length = 40 + int'(h[15:0]) % 201;
+        slot = (c % 4) + 4 * int'(h[17:16]);
+        gap = (int'(h[25:18]) % 5 == 0) ? 0 : 1 + int'(h[28:26]);
+        wait_room(c);
+        if (!run.traffic_on)
+          break;
+        offer(c, slot, length, !engine_model[c / 4].known[slot] || h[31], gap, b);
+      end
+    endtask
+
+    // Hold sym_ready low for hold_ns and then high for flow_ns, again and again until until_ns
+    task hold_schedule(input real first_ns, input real hold_ns, input real flow_ns, input real until_ns);
+      delay_until(first_ns);
+      while (hold_ns > 0.0 && $realtime + hold_ns <= until_ns && !hold_stop) begin
+        hold_count++;
+        progress($sformatf("hold %0d: sym_ready low for %0.2f us", hold_count, hold_ns / 1000.0));
+        run.sym_ready_mode = 2;
+        #(hold_ns);
+        run.sym_ready_mode = 0;
+        #(flow_ns);
+      end
+    endtask
+
+    task hold_read_drops();
+      logic [31:0] data;
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read32(REG_DROP + 10'(c), data);
+        hold_drops[c] = int'(data[15:0]);
+      end
+      reg_read32(REG_ABORTED, data);
+      hold_aborted = int'(data[15:0]);
+    endtask
+
+    function void hold_report();
+      int most;
+      hold_reported = 1'b1;
+      most = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("RESULT channel %0d: most unread samples at least %0d (at %0.2f us), at most %0d; %0d reads; %0d samples dropped",
+                 c, hold_peak_low[c], hold_peak_ns[c] / 1000.0, hold_peak_high[c], hold_reads[c], hold_drops[c]);
+        if (hold_peak_low[c] > most)
+          most = hold_peak_low[c];
+      end
+      $display("RESULT holds of %0.2f us begun: %0d", hold_length_ns / 1000.0, hold_count);
+      $display("RESULT ABORTED reads %0d", hold_aborted);
+      $display("RESULT arrivals: at most %0d samples beyond one a cycle on a buffer, bound %0d", run.bound_peak,
+               BOUND_EXCESS);
+      if (hold_drop_ns > 0.0)
+        $display("RESULT drop flag first seen at %0.2f us, after the start of hold %0d", hold_drop_ns / 1000.0,
+                 hold_drop_hold);
+      else
+        $display("RESULT no drop flag seen");
+      $display("FIGURE hold_sustained_unread %0d", most);
+      $display("FIGURE hold_sustained_holds %0d", hold_count);
+    endfunction
+
+    // Read the positions of all sixteen channels in turn, and the drop flag after every fourth. A channel is
+    // read about every 4 us, so a short peak between two of its reads is missed. At the first drop the open
+    // bursts are marked disturbed and the figures are printed at once, because a failing run ends 5 us after
+    // its first failure.
+    task hold_watch();
+      logic [31:0] data;
+      while (!hold_stop) begin
+        for (int c = 0; c < CHANNELS && !hold_stop; c++) begin
+          int sent_before;
+          int low;
+          int high;
+          sent_before = serial[c] - base[c];
+          reg_read32(REG_POSITION + 10'(c), data);
+          if (data[16]) begin
+            hold_reads[c]++;
+            low = int'(16'(sent_before - int'(data[15:0])));
+            high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+            if (low > hold_peak_low[c]) begin
+              hold_peak_low[c] = low;
+              hold_peak_ns[c] = $realtime;
+              if (low > UNREAD_BUDGET - 10)
+                progress($sformatf("channel %0d: at least %0d samples unread", c, low));
+            end
+            if (high > hold_peak_high[c])
+              hold_peak_high[c] = high;
+          end
+          if (c % 4 != 3 || hold_drop_ns > 0.0)
+            continue;
+
+          // poll the drop flag
+          reg_read32(REG_STATUS, data);
+          if (data[10]) begin
+            string channels;
+            hold_drop_ns = $realtime;
+            hold_drop_hold = hold_count;
+            progress("drop flag set");
+            run.traffic_on = 1'b0;
+            mark_disturbed(-1);
+            hold_read_drops();
+            if (!hold_reported)
+              hold_report();
+            channels = "";
+            for (int k = 0; k < CHANNELS; k++)
+              if (hold_drops[k] > 0)
+                channels = {channels, $sformatf(" %0d (%0d)", k, hold_drops[k])};
+            fail($sformatf("samples dropped after the start of hold %0d, on channels (samples)%s; ABORTED %0d",
+                           hold_count, channels, hold_aborted));
+            hold_stop = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // Test: the sustained workload with sym_ready held low again and again. All sixteen channels send at the
+    // nominal rate, one sample of each every ten clk_fe cycles (+pattern=spread, the default) or in the bunches
+    // of hold_bunch_samples (+pattern=bunch). From 40 us on, sym_ready is held low for hold_ns and then high for
+    // flow_ns, until total_ns of offered bursts have passed. No sample may be lost.
+    task test_hold_sustained();
+      string pattern;
+      real hold_ns;
+      real flow_ns;
+      real total_ns;
+      real start_ns;
+      real left_ns;
+      pattern = "spread";
+      hold_ns = STALL_SAFE_NS;
+      flow_ns = 30000.0;
+      total_ns = 700000.0;
+      void'($value$plusargs("pattern=%s", pattern));
+      void'($value$plusargs("hold_ns=%f", hold_ns));
+      void'($value$plusargs("flow_ns=%f", flow_ns));
+      void'($value$plusargs("total_ns=%f", total_ns));
+      run.watchdog_ns = total_ns + 150000.0;
+      hold_length_ns = hold_ns;
+      foreach (hold_peak_low[c]) begin
+        hold_peak_low[c] = 0;
+        hold_peak_high[c] = 0;
+        hold_peak_ns[c] = 0.0;
+        hold_reads[c] = 0;
+        hold_drops[c] = 0;
+      end
+      hold_count = 0;
+      hold_aborted = 0;
+      hold_drop_ns = 0.0;
+      hold_drop_hold = 0;
+      hold_reported = 1'b0;
+      hold_stop = 1'b0;
+      if (pattern != "spread" && pattern != "bunch") begin
+        fail($sformatf("no arrival pattern %s", pattern));
+        return;
+      end
+
+      // start the samples in the chosen pattern
+      bring_up();
+      if (pattern == "bunch") begin
+        run.fe_manual = 1'b1;
+        fork
+          hold_bunch_samples();
+        join_none
+      end
+      else begin
+        for (int c = 0; c < CHANNELS; c++)
+          channel_start(c);
+      end
+      progress($sformatf("sustained workload, %s arrival, holds of %0.2f us every %0.2f us", pattern,
+                         hold_ns / 1000.0, (hold_ns + flow_ns) / 1000.0));
+
+      // offer bursts, hold sym_ready and watch the positions
+      start_ns = $realtime;
+      run.traffic_on = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        next_start[c] = serial[c] + START_LEAD;
+        fork
+          hold_traffic(channel);
+        join_none
+      end
+      fork
+        hold_schedule(start_ns + 40000.0, hold_ns, flow_ns, start_ns + total_ns);
+      join_none
+      fork
+        hold_watch();
+      join_none
+
+      // Print the figures after the first failure of any kind. A symbol that differs from the model can come
+      // before the drop flag that explains it.
+      fork
+        while (!hold_reported) begin
+          if (run.errors > 0) begin
+            hold_stop = 1'b1;
+            #(500.0);
+            if (!hold_reported) begin
+              hold_read_drops();
+              hold_report();
+            end
+          end
+          #(200.0);
+        end
+      join_none
+      delay_until(start_ns + total_ns);
+
+      // stop offering and let the bursts end at the rate their samples arrive
+      progress($sformatf("offer ends after %0d holds", hold_count));
+      stop_traffic();
+      left_ns = 0.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        real channel_ns;
+        channel_ns = 0.0;
+        foreach (pending[c][i])
+          channel_ns += (pending[c][i].start + 2 * pending[c][i].length + 22 - serial[c]) * FE_PERIOD
+                        * spacing[c] / 10.0;
+        if (channel_ns > left_ns)
+          left_ns = channel_ns;
+      end
+      run.watchdog_ns = $realtime + left_ns + 40000.0;
+      drain(500.0, left_ns + 20000.0);
+      hold_stop = 1'b1;
+      #(2000.0);
+      if (!hold_reported) begin
+        hold_read_drops();
+        hold_report();
+      end
+
+      // no drop, no abort, and positions seen on every channel
+      for (int c = 0; c < CHANNELS; c++) begin
+        check(hold_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped", c, hold_drops[c]));
+        check(hold_reads[c] > 20, $sformatf("channel %0d: only %0d position reads", c, hold_reads[c]));
+      end
+      check(hold_aborted == 0, $sformatf("ABORTED reads %0d", hold_aborted));
+      check(hold_ns == 0.0 || hold_count > 0, "no hold made");
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("hold_sustained");
+      check_counters("hold_sustained");
+    endtask
+
+
+
     // Test: sym_ready held low to the limit, then past it
     task test_stall();
       int at_stall[CHANNELS];
@@ -3908,6 +4189,7 @@ module dfe_tb;
         run.watchdog_ns = 250000.0;
         proc.test_budget_sixteen();
       end
+      "hold_sustained": proc.test_hold_sustained();
       "reset_all": begin
         run.watchdog_ns = 200000.0;
         proc.test_reset_all();
