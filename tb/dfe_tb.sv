@@ -2795,8 +2795,8 @@ module dfe_tb;
 
     // Read the positions of all sixteen channels in turn, and the drop flag after every fourth. A channel is
     // read about every 4 us, so a short peak between two of its reads is missed. At the first drop the open
-    // bursts are marked disturbed and the figures are printed at once, because a failing run ends 5 us after
-    // its first failure.
+    // bursts are marked disturbed, since the symbols of an aborted burst are not specified, and the offer
+    // ends.
     task hold_watch();
       logic [31:0] data;
       while (!hold_stop) begin
@@ -2825,21 +2825,11 @@ module dfe_tb;
           // poll the drop flag
           reg_read32(REG_STATUS, data);
           if (data[10]) begin
-            string channels;
             hold_drop_ns = $realtime;
             hold_drop_hold = hold_count;
-            progress("drop flag set");
+            progress($sformatf("drop flag set after the start of hold %0d", hold_count));
             run.traffic_on = 1'b0;
             mark_disturbed(-1);
-            hold_read_drops();
-            if (!hold_reported)
-              hold_report();
-            channels = "";
-            for (int k = 0; k < CHANNELS; k++)
-              if (hold_drops[k] > 0)
-                channels = {channels, $sformatf(" %0d (%0d)", k, hold_drops[k])};
-            fail($sformatf("samples dropped after the start of hold %0d, on channels (samples)%s; ABORTED %0d",
-                           hold_count, channels, hold_aborted));
             hold_stop = 1'b1;
           end
         end
@@ -2932,7 +2922,8 @@ module dfe_tb;
           #(200.0);
         end
       join_none
-      delay_until(start_ns + total_ns);
+      while ($realtime < start_ns + total_ns && hold_drop_ns == 0.0)
+        #(1000.0);
 
       // stop offering and let the bursts end at the rate their samples arrive
       progress($sformatf("offer ends after %0d holds", hold_count));
@@ -2947,7 +2938,12 @@ module dfe_tb;
         if (channel_ns > left_ns)
           left_ns = channel_ns;
       end
-      run.watchdog_ns = $realtime + left_ns + 40000.0;
+      run.watchdog_ns = $realtime + 2.0 * left_ns + 50000.0;
+
+      // After a drop every open burst is disturbed, and the drain would close one whose samples are still to
+      // come, so wait for them first.
+      if (hold_drop_ns > 0.0)
+        #(left_ns + 10000.0);
       drain(500.0, left_ns + 20000.0);
       hold_stop = 1'b1;
       #(2000.0);
@@ -2956,10 +2952,12 @@ module dfe_tb;
         hold_report();
       end
 
-      // no drop, no abort, and positions seen on every channel
+      // no drop, no abort, and positions seen on every channel of a full run
       for (int c = 0; c < CHANNELS; c++) begin
-        check(hold_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped", c, hold_drops[c]));
-        check(hold_reads[c] > 20, $sformatf("channel %0d: only %0d position reads", c, hold_reads[c]));
+        check(hold_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped, the first drop after the start of hold %0d",
+                                            c, hold_drops[c], hold_drop_hold));
+        if (hold_drop_ns == 0.0)
+          check(hold_reads[c] > 20, $sformatf("channel %0d: only %0d position reads", c, hold_reads[c]));
       end
       check(hold_aborted == 0, $sformatf("ABORTED reads %0d", hold_aborted));
       check(hold_ns == 0.0 || hold_count > 0, "no hold made");
