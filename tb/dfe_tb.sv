@@ -395,6 +395,9 @@ module dfe_tb;
   bit hold_reported;
   bit hold_stop;
 
+  // misses of the drop_range run, reported at its end
+  string drop_misses[$];
+
 
   // Bench procedures, kept in a class so that the simulator compiles each once
   class bench_procedures;
@@ -2967,6 +2970,183 @@ module dfe_tb;
     endtask
 
 
+    // Note a miss of drop_range and fail on it only at the end, because a run ends 5 us after its first
+    // failure and the later steps would go unseen
+    function void drop_check(input bit condition, input string message);
+      if (condition)
+        return;
+      progress({"miss: ", message});
+      drop_misses.push_back(message);
+    endfunction
+
+    // Read the six rejection counters and ACCEPTED, in outcome order
+    task read_outcomes(output int counts[7]);
+      logic [31:0] data;
+      for (int k = 0; k < 6; k++) begin
+        reg_read32(REG_REJECT + 10'(k), data);
+        counts[k] = int'(data[15:0]);
+      end
+      reg_read32(REG_ACCEPTED, data);
+      counts[ACCEPT] = int'(data[15:0]);
+    endtask
+
+    // Test: a long drop under an accepted burst. One channel (+channel, default 0) sends a pair of samples
+    // every 20 clk_fe cycles, which is the highest average rate that the arrival bound allows, so a drop of
+    // 36,000 samples takes about 3.5 ms. With its engine disabled, a seeded burst A of 400 symbols starting 10
+    // samples ahead is accepted, with +queued also a burst Q behind it whose samples all fall in the drop. The
+    // engine is enabled once +drop samples (default 35,000) have arrived beyond the 128 words of the region, so
+    // at least that many are dropped. A, and Q, must then be aborted, and a descriptor 40 samples ahead of the
+    // position must be accepted and equalized on its named samples.
+    task test_drop_range();
+      int c;
+      int e;
+      int drop;
+      bit queued;
+      int position;
+      int enable_serial;
+      int dropped;
+      int aborted_expected;
+      int sent_before;
+      int low;
+      int high;
+      int position_serial;
+      int outcomes_before[7];
+      int outcomes_after[7];
+      real start_time;
+      burst_t a;
+      burst_t q;
+      burst_t n;
+      logic [31:0] h;
+      logic [31:0] data;
+      c = 0;
+      drop = 35000;
+      void'($value$plusargs("channel=%d", c));
+      void'($value$plusargs("drop=%d", drop));
+      queued = $test$plusargs("queued");
+      drop_misses.delete();
+      e = c / 4;
+      run.watchdog_ns = real'(drop + 3000) * FE_PERIOD * 10.0 + 200000.0;
+      bring_up();
+      channel_start(c);
+      known_position(c, position);
+      progress($sformatf("channel %0d: position 0x%04h known", c, position));
+
+      // hold A, and Q, on the disabled engine
+      reg_write32(REG_CTRL, 32'h0000_000F & ~(32'd1 << e));
+      h = mix(c, drop, 31);
+      a = new_burst(c, c % 4, 400, 1'b1, serial[c] + 10, ACCEPT);
+      send(a);
+      if (queued) begin
+        q = new_burst(c, c % 4 + 4, 10 + int'(h[7:0]) % 51, 1'b1, a.start + 2 * a.length + 22 + int'(h[23:8]) % 401,
+                      ACCEPT);
+        send(q);
+      end
+      mark_disturbed(c);
+      check_counters("bursts held on the disabled engine");
+      progress($sformatf("engine %0d disabled, A at 0x%04h to 0x%04h%s", e, 16'(a.start - base[c]),
+                         16'(a.start + 2 * a.length + 22 - base[c]),
+                         queued ? $sformatf(", Q of %0d symbols at 0x%04h to 0x%04h", q.length, 16'(q.start - base[c]),
+                                            16'(q.start + 2 * q.length + 22 - base[c])) : ""));
+
+      // let the region fill and the drop run to its target
+      while (serial[c] < a.start + drop + 128)
+        #(1000.0);
+      enable_serial = serial[c];
+      reg_write32(REG_CTRL, 32'h0000_000F);
+      progress($sformatf("engine %0d enabled, %0d samples after A's start", e, enable_serial - a.start));
+
+      // wait until the marker has been read, then for the aborts
+      aborted_expected = queued ? 2 : 1;
+      start_time = $realtime;
+      do begin
+        #(1000.0);
+        reg_read32(REG_DROP + 10'(c), data);
+      end while (!data[31] && $realtime - start_time < 50000.0);
+      drop_check(data[31] == 1'b1, $sformatf("channel %0d: no drop counted 50 us after the engine was enabled", c));
+      #(3000.0);
+      reg_read32(REG_ABORTED, data);
+      $display("ABORTED reads %0d, expected %0d", data[15:0], aborted_expected);
+      drop_check(data[15:0] == 16'(aborted_expected),
+                 $sformatf("ABORTED reads %0d after the marker was read, expected %0d", data[15:0], aborted_expected));
+      drain_channel(c, 3000.0);
+      drop_check(!a.ended_last && a.delivered < a.length,
+                 $sformatf("A gave %0d symbols, last marker %0b", a.delivered, a.ended_last));
+      if (queued)
+        drop_check(q.delivered == 0, $sformatf("Q gave %0d symbols", q.delivered));
+
+      // DROP_COUNT, the drop flag and POSITION
+      reg_read32(REG_DROP + 10'(c), data);
+      dropped = int'(data[15:0]);
+      $display("channel %0d: %0d samples dropped, %0d offered after A's start", c, dropped, serial[c] - a.start);
+      $display("FIGURE drop_range_dropped %0d", dropped);
+      drop_check(dropped >= drop && dropped < enable_serial - a.start,
+                 $sformatf("channel %0d: DROP_COUNT %0d, expected %0d to %0d", c, dropped, drop,
+                           enable_serial - a.start - 1));
+      drop_check(dropped <= drop + 256,
+                 $sformatf("channel %0d: %0d samples dropped, more than 256 past the target %0d, so the form does not test the length it names",
+                           c, dropped, drop));
+      reg_read32(REG_STATUS, data);
+      drop_check(data[10] == 1'b1, "drop sticky flag clear after the drop");
+      sent_before = serial[c] - base[c];
+      reg_read32(REG_POSITION + 10'(c), data);
+      low = int'(16'(sent_before - int'(data[15:0])));
+      high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+      position = int'(data[15:0]);
+      position_serial = base[c] + sent_before - low;
+      $display("channel %0d: POSITION 0x%04h, known %0b, %0d to %0d samples unread", c, position, data[16], low, high);
+      drop_check(data[16] == 1'b1, $sformatf("channel %0d: position unknown after the drop", c));
+      // An idle sample is read once 32 later samples have arrived. The newest two pairs may still be crossing
+      // into the core, so 36 samples are allowed.
+      drop_check(high >= 32 && low <= 36,
+                 $sformatf("channel %0d: %0d to %0d samples unread, expected 32 to 36", c, low, high));
+      reg_write32(REG_DROP + 10'(c), 32'h0);
+      reg_write32(REG_STATUS_CLR, 32'h400);
+
+      // a descriptor 40 samples ahead of the position
+      n = new_burst(c, c % 4 + 8, 60, 1'b1, position_serial + 40, ACCEPT);
+      $display("descriptor at 0x%04h, POSITION 0x%04h, A's end 0x%04h%s", 16'(n.start - base[c]), position,
+               16'(a.start + 2 * a.length + 22 - base[c]),
+               queued ? $sformatf(", Q's end 0x%04h", 16'(q.start + 2 * q.length + 22 - base[c])) : "");
+      read_outcomes(outcomes_before);
+      send(n);
+      read_outcomes(outcomes_after);
+      if (outcomes_after[ACCEPT] != outcomes_before[ACCEPT] + 1) begin
+        int given;
+        outcome_t outcome;
+        given = -1;
+        for (int k = 0; k < 6; k++)
+          if (outcomes_after[k] != outcomes_before[k])
+            given = k;
+        outcome = outcome_t'((given >= 0) ? given : ACCEPT);
+        drop_check(1'b0, $sformatf("descriptor 40 samples ahead of POSITION 0x%04h not accepted but %s", position,
+                                   (given >= 0) ? outcome.name() : "not counted"));
+
+        // book the outcome that the block gave, so that the later checks count this failure once
+        if (given >= 0) begin
+          expect_count[ACCEPT]--;
+          expect_count[given]++;
+          pending[c].delete(pending[c].size() - 1);
+        end
+      end
+      else begin
+        start_time = $realtime;
+        while (!n.done && $realtime - start_time < 60000.0)
+          #(500.0);
+        drop_check(n.done && n.delivered == n.length,
+                   $sformatf("burst after the drop delivered %0d of %0d symbols", n.delivered, n.length));
+      end
+      reg_read32(REG_DROP + 10'(c), data);
+      drop_check(data == 32'd0, $sformatf("channel %0d: DROP_COUNT %h after the drop was cleared", c, data));
+      reg_read32(REG_STATUS, data);
+      drop_check(data[10] == 1'b0, "drop sticky flag set again after its clear");
+
+      // fail on the misses, then drain
+      foreach (drop_misses[k])
+        fail(drop_misses[k]);
+      drain(500.0, 20000.0);
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_counters("drop_range");
+    endtask
 
     // Test: sym_ready held low to the limit, then past it
     task test_stall();
@@ -4188,6 +4368,7 @@ module dfe_tb;
         proc.test_budget_sixteen();
       end
       "hold_sustained": proc.test_hold_sustained();
+      "drop_range": proc.test_drop_range();
       "reset_all": begin
         run.watchdog_ns = 200000.0;
         proc.test_reset_all();

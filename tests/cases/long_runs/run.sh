@@ -1,9 +1,11 @@
 #!/bin/sh
-# Repeated holds at the sustained workload
-# Usage: tests/cases/long_runs/run.sh [two|four] [+plusarg ...]
-# Runs hold_sustained in both arrival patterns for every seed in SEEDS (default 1 2 3 4), in Verilator (two,
-# the default) or in the four-state simulator named by SIM_4STATE (four). Plusargs go to every run. THREADS
-# sets Verilator's build threads (default 3) and JOBS the runs at once (default 1).
+# Repeated holds and long drops
+# Usage: tests/cases/long_runs/run.sh [two|four] [hold|drop|all] [+plusarg ...]
+# hold runs hold_sustained in both arrival patterns for every seed in SEEDS (default 1 2 3 4), drop runs
+# drop_range for every length in DROPS (default 6000 32500 32900 33600 35300), alone and with +queued, and all
+# runs both. The runs go in Verilator (two, the default) or in the four-state simulator named by SIM_4STATE
+# (four). Plusargs go to every run. THREADS sets Verilator's build threads (default 3) and JOBS the runs at
+# once (default 1).
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -11,6 +13,10 @@ cd "$root"
 simulator=two
 case "${1:-}" in
   two|four) simulator=$1; shift ;;
+esac
+which=all
+case "${1:-}" in
+  hold|drop|all) which=$1; shift ;;
 esac
 plusargs="$*"
 build="$root/build/long_runs"
@@ -55,11 +61,19 @@ fi
 # list the forms, one a line, as a name and its plusargs
 forms="$build/forms.txt"
 : >"$forms"
-for seed in ${SEEDS:-1 2 3 4}; do
-  for pattern in spread bunch; do
-    echo "hold_${pattern}_seed$seed +test=hold_sustained +pattern=$pattern +seed=$seed" >>"$forms"
+if [ "$which" != drop ]; then
+  for seed in ${SEEDS:-1 2 3 4}; do
+    for pattern in spread bunch; do
+      echo "hold_${pattern}_seed$seed +test=hold_sustained +pattern=$pattern +seed=$seed" >>"$forms"
+    done
   done
-done
+fi
+if [ "$which" != hold ]; then
+  for drop in ${DROPS:-6000 32500 32900 33600 35300}; do
+    echo "drop_$drop +test=drop_range +drop=$drop" >>"$forms"
+    echo "drop_${drop}_queued +test=drop_range +drop=$drop +queued" >>"$forms"
+  done
+fi
 
 # run one form and write its verdict beside its log
 tag=$(echo "$plusargs" | tr -d ' +' | tr '=' '_')
