@@ -2,8 +2,8 @@
 # Repeated holds and long drops
 # Usage: tests/cases/long_runs/run.sh [two|four] [hold|drop|all] [+plusarg ...]
 # hold runs hold_sustained in both arrival patterns for every seed in SEEDS (default 1 2 3 4), drop runs
-# drop_range for every length in DROPS (default 6000 32500 32900 33600 35300), alone and with +queued, and all
-# runs both. The runs go in Verilator (two, the default) or in the four-state simulator named by SIM_4STATE
+# drop_range for every length in DROPS (default 6000 32500 32900 33600 35300 60000), alone and with
+# +queued, and all runs both. The runs go in Verilator (two, the default) or in the four-state simulator named by SIM_4STATE
 # (four). Plusargs go to every run. THREADS sets Verilator's build threads (default 3) and JOBS the runs at
 # once (default 1).
 set -e
@@ -69,7 +69,7 @@ if [ "$which" != drop ]; then
   done
 fi
 if [ "$which" != hold ]; then
-  for drop in ${DROPS:-6000 32500 32900 33600 35300}; do
+  for drop in ${DROPS:-6000 32500 32900 33600 35300 60000}; do
     echo "drop_$drop +test=drop_range +drop=$drop" >>"$forms"
     echo "drop_${drop}_queued +test=drop_range +drop=$drop +queued" >>"$forms"
   done
