@@ -376,26 +376,14 @@ module burst_sequencer
     intake_data <= dsc_data;
   end
 
-  // Lower dsc_ready as soon as either buffer reset is asserted, through a
-  // reset synchronizer of rst_fe_n in clk_core, since run falls only after
-  // its synchronizer and two more stages
-  logic fe_guard_n;
-  logic ready_rst_n;
-
-  sync_reset u_fe_guard (
-    .clk(clk_core),
-    .rst_n(rst_fe_async_n),
-    .test_mode(test_mode),
-    .rst_sync_n(fe_guard_n)
-  );
-
-  assign ready_rst_n = rst_n && fe_guard_n;
-
-  always_ff @(posedge clk_core or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Lower dsc_ready at the edge after fe_alive falls, a cycle ahead of run.
+  // It is never cleared by rst_fe_n itself, because the MAC and the intake
+  // both sample it while clk_core runs.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
       dsc_ready <= 1'b0;
     end else begin
-      dsc_ready <= run && !capture && (!intake_valid || verdict_valid);
+      dsc_ready <= run && fe_alive && !capture && (!intake_valid || verdict_valid);
     end
   end
 
