@@ -208,6 +208,9 @@ module burst_sequencer
   logic   [NUM_CHANNELS-1:0]       last_end_valid;
   logic   [NUM_CHANNELS-1:0]       drop_pending;
   logic   [NUM_CHANNELS-1:0][15:0] drop_base;
+  logic   [NUM_CHANNELS-1:0][1:0]  start_dropped;
+  logic   [NUM_CHANNELS-1:0]       end_dropped;
+  logic   [NUM_CHANNELS-1:0]       push_slot;
   logic   [NUM_CHANNELS-1:0]       before_start;
   logic   [NUM_CHANNELS-1:0]       at_start;
   logic   [NUM_CHANNELS-1:0]       past_start;
@@ -337,9 +340,10 @@ module burst_sequencer
   end
 
   // Evaluate once the channel's position is settled, on the channel's turn,
-  // when its engine's turn selection holds the channel's position and end
+  // when its engine's turn selection holds the channel's position and end.
+  // A drop that is being reported still has to mark the end that it passed.
   assign evaluate = intake_valid && !verdict_valid && run && !inflight[intake_channel] && !settle[intake_channel]
-                 && (intake_member == turn);
+                 && !drop_pending[intake_channel] && (intake_member == turn);
 
   always_comb begin
     check_malformed = (intake_burst.modulation == 2'd3)
@@ -360,7 +364,7 @@ module burst_sequencer
 
     check_late = (queue_valid[intake_channel] == 2'b00) && known[intake_channel]
               && ($signed(intake_burst.start - turn_pos[intake_engine]) < 16'sd0);
-    check_overlap = last_end_valid[intake_channel]
+    check_overlap = last_end_valid[intake_channel] && !end_dropped[intake_channel]
                  && ($signed(intake_burst.start - turn_last_end[intake_engine]) < 16'sd0);
     check_full = queue_valid[intake_channel][1];
   end
@@ -572,16 +576,20 @@ module burst_sequencer
     end
   end
 
+  // A start or end that a drop passed counts as passed whatever the
+  // difference says, because a jump of 32,768 or more reverses its sign
   always_comb begin
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       logic fresh;
+      logic head_dropped;
       fresh = result_valid[c / 4] && (2'(c % 4) == prev_turn);
-      before_start[c] = fresh && result_before_start[c / 4];
-      at_start[c] = fresh && result_at_start[c / 4];
-      past_start[c] = fresh && result_past_start[c / 4];
+      head_dropped = start_dropped[c][head_sel[c]];
+      before_start[c] = fresh && result_before_start[c / 4] && !head_dropped;
+      at_start[c] = fresh && result_at_start[c / 4] && !head_dropped;
+      past_start[c] = fresh && (result_past_start[c / 4] || head_dropped);
       lag_over[c] = fresh && result_lag_over[c / 4];
       has_words[c] = fresh && result_has_words[c / 4];
-      end_passed[c] = fresh && result_end_passed[c / 4];
+      end_passed[c] = fresh && (result_end_passed[c / 4] || end_dropped[c]);
     end
   end
 
@@ -1521,6 +1529,7 @@ module burst_sequencer
     assign head_next = ev_pop[c] ? !head_sel[c] : head_sel[c];
     assign head_free[c] = ev_pop[c] ? !queue_valid[c][1] : !queue_valid[c][0];
     assign target = head_free[c] ? head_next : !head_next;
+    assign push_slot[c] = target;
 
     always_ff @(posedge clk_core or negedge rst_n) begin
       if (!rst_n) begin
@@ -1584,6 +1593,13 @@ module burst_sequencer
   // Drop reports, discards and abort counts
   //--------------------------------------------------------------------------
 
+  // A drop runs from drop_base up to the marker's position. Its length, and
+  // the offsets of the channel's starts and last end from drop_base, are
+  // taken on the channel's service turn and compared a cycle later, when the
+  // passed ones are marked and the drop stops being pending.
+  logic [1:0][15:0] drop_start_offset;
+  logic [15:0]      drop_end_offset;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       service <= '0;
@@ -1591,21 +1607,46 @@ module burst_sequencer
       ev_drop_valid <= 1'b0;
       ev_drop_channel <= '0;
       ev_drop_count <= '0;
+      drop_start_offset <= '0;
+      drop_end_offset <= '0;
+      start_dropped <= '0;
+      end_dropped <= '0;
       ev_rej_late <= 1'b0;
     end else begin
       service <= service + 4'd1;
       ev_drop_valid <= drop_pending[service];
       ev_drop_channel <= service;
       ev_drop_count <= pos[service] - drop_base[service];
+      for (int j = 0; j < 2; j++) begin
+        drop_start_offset[j] <= slot[service][j].start - drop_base[service];
+      end
+      drop_end_offset <= last_end[service] - drop_base[service];
       ev_rej_late <= (verdict_valid && verdict_late)
                   || (ev_discard[discard_channel] && head_unknown[discard_channel]);
       for (int c = 0; c < NUM_CHANNELS; c++) begin
+        logic reported;
+        reported = ev_drop_valid && (ev_drop_channel == 4'(c));
+
         if (!run_copy[c / 4]) begin
           drop_pending[c] <= 1'b0;
-        end else if (service == 4'(c)) begin
-          drop_pending[c] <= drop_new[c];
         end else if (drop_new[c]) begin
           drop_pending[c] <= 1'b1;
+        end else if (reported) begin
+          drop_pending[c] <= 1'b0;
+        end
+
+        // Mark the starts and the end that the drop passed
+        for (int j = 0; j < 2; j++) begin
+          if (ev_push[c] && (push_slot[c] == 1'(j))) begin
+            start_dropped[c][j] <= 1'b0;
+          end else if (reported && (drop_start_offset[j] < ev_drop_count)) begin
+            start_dropped[c][j] <= 1'b1;
+          end
+        end
+        if (ev_push[c]) begin
+          end_dropped[c] <= 1'b0;
+        end else if (reported && (drop_end_offset <= ev_drop_count)) begin
+          end_dropped[c] <= 1'b1;
         end
       end
     end
