@@ -118,7 +118,10 @@ Bits        Marker word
 Ingest writes a marker before the next stored sample of a channel after any dropped sample of that channel,
 and after a buffer flush by either reset. A marker takes a word but no sample position. A marker and its sample need two free places,
 and if only one is free the sample is dropped too and the marker stays pending. From the marker the sequencer
-knows the true position of the following samples after a drop of any length.
+knows the true position of the following samples after a drop of any length. The drop runs from the position
+that the sequencer expected up to the marker's count, so drops of 1 to 65,535 samples are seen. A drop of a
+multiple of 65,536 samples leaves the count where it was. It is not counted, and it aborts only an open burst
+whose reading reaches the marker.
 
 You can read the buffer words through the register window (MEM_SEL 0 to 7). Channel 2k occupies words 0 to
 127 of buffer k, channel 2k+1 words 128 to 255, each written in order around its region.
@@ -154,7 +157,9 @@ Bits        Field          Meaning
 
 A burst of N symbols occupies the samples with counts start to start + 2N + 21 (modulo 2^16). Symbol n uses
 the samples start + 2n to start + 2n + 23. Counts are compared as signed 16-bit differences, so a start can lie
-up to 32,767 samples ahead of the channel's position.
+up to 32,767 samples ahead of the channel's position. A drop moves the position in one step, by up to 65,535
+samples, and every start and end that it covers counts as passed, whatever the difference to the new position
+says.
 
 Outcome
 -------

@@ -574,6 +574,30 @@ four runs. In its eight forms and both simulators no channel drops a sample, a c
 94 words, and every merge FIFO fills during the hold, a figure that a testbench probe gives because no register
 does (run record Buffer budget on all sixteen channels).
 
+Positions and drops
+-------------------
+
+The sequencer keeps a 16-bit position for each channel, the count of its next unread sample, and advances it by
+one for every word that it reads. It compares the position with the head burst's start (before, at or past
+it) and with the end of the channel's last accepted burst (passed or not) as signed 16-bit differences. These
+hold while the position moves a sample at a time and every start lies less than 32,768 samples ahead of it.
+
+A marker moves the position in one step. When an idle read returns a marker while the position is known, the
+sequencer keeps the position that it expected (``drop_base``) and takes the marker's count as the new position,
+so the drop runs from ``drop_base`` up to the new position, 1 to 65,535 samples. The drop is reported on the
+channel's turn of the 16-cycle service counter. In that cycle the drop's length and the offsets of the two
+burst slots' starts and of the last end from ``drop_base`` are registered, and in the next cycle each offset is
+compared with the length. A start whose offset is below the length, or an end whose offset is at most the
+length, was passed by the drop, and it is marked so (``start_dropped``, ``end_dropped``). A marked start counts
+as past and its burst is aborted at the channel's next turn. A marked end counts as passed, so the overlap rule
+no longer applies to it. The marks are cleared when their slot or end is written by a new descriptor. The
+offsets and the length are unsigned differences from the same base, so the marks are right for every drop of
+1 to 65,535 samples.
+
+While a drop is pending the channel reads no idle sample, opens no burst and has no descriptor evaluated, so
+nothing acts on a position whose starts and end are not yet marked. That delays a descriptor of the channel
+by at most 17 cycles after the marker returns.
+
 
 Ingress estimator
 =================
