@@ -395,6 +395,13 @@ Reset           Samples                    Descriptors           Soft symbols   
    rejected as late until a marker has made its channel's position known again. Registers, counters and
    contexts are kept.
 
+   A descriptor can still be transferred after the fall, until ``dsc_ready`` is low, and it has one outcome
+   like any other. If its channel's turn comes while the buffers still run, it is decided against the state
+   before the reset, and if it is accepted it is aborted with the other bursts. Otherwise it waits in the
+   intake and is decided after the buffers are out of reset, and its start then counts from 0 like the new
+   sample counts. Which of the two happens depends on the cycle of the fall. Do not offer one while you
+   assert ``rst_fe_n``.
+
 ``rst_reg_n`` alone
    Clears only the handshake. A request in progress is abandoned. If its access had already started in the
    core, it completes there (a write takes effect) and its result is dropped. The first request after the

@@ -657,6 +657,14 @@ pointer, synchronously while either is asserted. A side's own reset passes throu
 (two in ``clk_fe``, three in ``clk_core``), so the other side has stopped before the pointers that it samples
 are cleared. Neither buffer port reads or writes until both sides are out of reset.
 
+``dsc_ready`` is lowered the same way. It is a ``clk_core`` flop that only the core reset clears
+asynchronously, and its next value is low once ``fe_alive``, the output of the sequencer's ``sync_bit`` of
+``rst_fe_n``, is low. It is therefore low after the third ``clk_core`` edge after the fall of ``rst_fe_n``, or
+the fourth when the first stage goes metastable, a cycle ahead of the run flop. A descriptor transferred before
+then is either evaluated while the run flop is still high, and an accepted one is then aborted by the flush
+(``abort_intake`` counts one accepted in the flush cycle), or it stays in the intake register until the
+buffers restart.
+
 Effect of each reset alone
 --------------------------
 
@@ -1043,20 +1051,12 @@ needs a new register therefore needs new base layers.
 Build warnings
 ==============
 
-A clean build leaves four warnings that point at possible hazards. None is one in ``func`` or ``shift``:
+A clean build leaves three warnings that point at possible hazards. None is one in ``func`` or ``shift``:
 
-* Synthesis finds that registers of ``clk_core`` which can change together meet in the asynchronous reset
-  of ``dsc_ready`` in the burst sequencer, the AND of ``rst_n`` (the core reset synchronizer's output) and
-  ``fe_guard_n`` (the output of ``u_fe_guard``, a synchronizer of ``rst_fe_n`` in ``clk_core``). An AND can
-  pulse only when one input rises while the other falls. In ``func`` each input is the last stage of a reset
-  synchronizer, which a clock edge only ever raises, and which falls only through its asynchronous reset pin.
-  The one race left is a reset pin asserted just as the other synchronizer releases, where the pulse
-  follows a clock edge and ends before the next, so ``dsc_ready`` stays cleared. In ``shift`` and capture
-  ``test_mode`` passes the reset pins straight through, and the tester holds them inactive.
 * Synthesis builds a choice in front of a clear, or in front of what it takes for a synchronizer's first
   stage, from gates, because the glitch-free cell it wants is not in the kit. These are the test bypasses of
-  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset``,
-  ``u_burst_sequencer.u_fe_guard`` and ``u_reg_bank.u_core_ready`` at the top, ``u_reset`` in the engine),
+  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset`` and
+  ``u_reg_bank.u_core_ready`` at the top, ``u_reset`` in the engine),
   ``test_mode ? rst_n : stage[1]``. Such a choice can pulse only when its select and an input change
   together. The select is ``test_mode``, which is constant within each mode (0 in ``func``, 1 in ``shift``),
   so neither mode sees a pulse. A change of ``test_mode`` itself can pulse every reset while the reset pins
