@@ -5,7 +5,7 @@ A drop that moved a channel's position by 32,768 samples or more past a burst's 
 sequencer's comparisons with them. After such a drop under an accepted burst, every later descriptor of the
 channel was rejected as overlap until the count had moved another 32,768 samples, and a queued burst whose
 samples had all been dropped stayed accepted and ran 65,536 samples later on other samples. Both are fixed
-at 3a67e5b, where the starts and the end that a drop passes are marked from the drop's start and length.
+at 8b1886c, where the starts and the end that a drop passes are marked from the drop's start and length.
 
 Cause
 -----
@@ -34,7 +34,7 @@ Probe
 -----
 
 The runs were made with a probe task added to a copy of ``tb/dfe_tb.sv`` outside the repository, in
-Verilator, on the RTL of a1b2fb1 (before) and of 3a67e5b (after). Channel 0 sends at the nominal rate with
+Verilator, on the RTL of a1b2fb1 (before) and of 8b1886c (after). Channel 0 sends at the nominal rate with
 engine 0 disabled. A seeded burst A of 400 symbols starts 42 samples after the known position, and in case
 (b) a burst Q of 30 symbols is queued behind it, starting 0 to 400 samples after A's end. The channel then
 sends at five times its rate until the target number of samples has arrived, so the region fills and the
@@ -60,7 +60,7 @@ After, with the same drop::
     BENCH PASS
 
 ============  =========  ========  =====================================  ===========================
-Case          Drop       Q after   Before (a1b2fb1)                       After (3a67e5b)
+Case          Drop       Q after   Before (a1b2fb1)                       After (8b1886c)
 ============  =========  ========  =====================================  ===========================
 (a)           4,370      \         pass                                   pass
 (a)           32,580     \         pass                                   pass
@@ -77,16 +77,16 @@ Case          Drop       Q after   Before (a1b2fb1)                       After 
 (b)           35,910     10        not run                                pass, ABORTED 2
 ============  =========  ========  =====================================  ===========================
 
-The fourteen runs of the design description and ``budget_worst`` and ``budget_sixteen`` pass on 3a67e5b in
+The fourteen runs of the design description and ``budget_worst`` and ``budget_sixteen`` pass on 8b1886c in
 Verilator.
 
 Synthesis
 ---------
 
-``make synth LEVEL=dfe_top`` (two threads), on the commit before and on 3a67e5b:
+``make synth LEVEL=dfe_top`` (two threads), on the commit before and on 8b1886c:
 
 ==================  ==========  ==========
-Figure              3f07337     3a67e5b
+Figure              3f07337     8b1886c
 ==================  ==========  ==========
 cells               43,321      44,415
 logic cells         41,554      42,703
