@@ -77,7 +77,7 @@ Case          Drop       Q after   Before (a1b2fb1)                       After 
 (b)           35,910     10        not run                                pass, ABORTED 2
 ============  =========  ========  =====================================  ===========================
 
-The fourteen runs of the design description and ``budget_worst`` and ``budget_sixteen`` pass on 8b1886c in
+The twelve runs of the design description, ``budget_worst`` and ``budget_sixteen`` pass on 8b1886c in
 Verilator.
 
 Synthesis
