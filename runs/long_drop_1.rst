@@ -40,7 +40,8 @@ engine 0 disabled. A seeded burst A of 400 symbols starts 42 samples after the k
 sends at five times its rate until the target number of samples has arrived, so the region fills and the
 rest is dropped, and engine 0 is enabled again. The probe checks ABORTED (1, or 2 with Q), that Q gives no
 symbol, and then offers a burst of 40 symbols 40 samples after POSITION, which must be accepted and whose
-symbols are checked against the model. The drop is the value of DROP_COUNT.
+symbols are checked against the model. The drop is the value of DROP_COUNT. In the rows marked partly, the
+marker lies inside Q, so Q's start was dropped and its end was not.
 
 Before, with a drop of 34,884 samples::
 
@@ -75,6 +76,8 @@ Case          Drop       Q after   Before (a1b2fb1)                       After 
 (b)           33,504     0         ABORTED 1, Q left queued               pass, ABORTED 2
 (b)           34,886     100       ABORTED 1, Q left queued               pass, ABORTED 2
 (b)           35,910     10        not run                                pass, ABORTED 2
+(b) partly    738        0         not run                                pass, ABORTED 2
+(b) partly    31,712     31,000    not run                                pass, ABORTED 2
 ============  =========  ========  =====================================  ===========================
 
 The twelve runs of the design description, ``budget_worst`` and ``budget_sixteen`` pass on 8b1886c in
@@ -102,8 +105,12 @@ Not checked
 -----------
 
 * The probe is not part of the testbench, and the testbench has no run with a drop over 32,767 samples yet.
-* The case where Q is only partly dropped (its start dropped, its end after the marker) ran only with
-  Q 10 samples after A's end and a drop that covers all of Q.
+* A queued burst that is only partly dropped (its start dropped, its end after the marker) ran only with
+  drops that put the marker less than 32,768 samples past its start, where the signed difference was right
+  before the fix too. A burst is at most 8,212 samples long, so a marker inside it is never 32,768 samples
+  past its start.
+* No run has the head burst still queued and not yet open when the drop begins. The sequencer reads idle
+  samples up to a queued burst's start, so the region fills only behind an open burst in these runs.
 * Nothing was placed, routed or signed off on this change, and no equivalence or mutant run was made.
 * A drop of a multiple of 65,536 samples is not seen (the interface specification, section Buffer words) and
   was not run.
