@@ -17,8 +17,10 @@ moves a sample at a time. A marker moves it in one step, and once the new positi
 samples beyond a start or end, the difference reads as negative and the start or end looks ahead again.
 
 What matters is the distance from the start or end to the marker's count, not the drop's length. In the probe
-below, burst A ends 629 samples after the first dropped sample, so its end is reversed from a drop of 33,397
-samples on, and drops just below and just above 32,768 samples were handled correctly before the fix too.
+below, the first dropped sample is 0x00AE (traced in the sequencer) and burst A ends at 0x0364, 694 samples
+later, so its end is reversed from a drop of 33,462 samples on. Drops just below and just above 32,768
+samples were therefore handled correctly before the fix too. POSITION in the log lines is read after the
+channel has drained, some samples past the marker.
 
 Fix
 ---
