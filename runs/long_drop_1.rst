@@ -35,11 +35,11 @@ evaluated while it is pending. The design specification, section Positions and d
 Probe
 -----
 
-The runs were made with a probe task added to a copy of ``tb/dfe_tb.sv`` outside the repository, in
-Verilator, on the RTL of a1b2fb1 (before) and of 8b1886c (after). Channel 0 sends at the nominal rate with
-engine 0 disabled. A seeded burst A of 400 symbols starts 42 samples after the known position, and in case
-(b) a burst Q of 30 symbols is queued behind it, starting 0 to 400 samples after A's end (31,000 in one run). The channel then
-sends at five times its rate until the target number of samples has arrived, so the region fills and the
+The runs were made with a probe task added to a copy of ``tb/dfe_tb.sv`` outside the repository, in Verilator,
+on the RTL of a1b2fb1 (before) and of 8b1886c (after). Channel 0 sends at the nominal rate with engine 0
+disabled. A seeded burst A of 400 symbols starts 42 samples after the known position, and in case (b) a burst Q
+of 30 symbols is queued behind it, starting 0 to 400 samples after A's end (31,000 in one run). The channel
+then sends at five times its rate until the target number of samples has arrived, so the region fills and the
 rest is dropped, and engine 0 is enabled again. The probe checks ABORTED (1, or 2 with Q), that Q gives no
 symbol, and then offers a burst of 40 symbols 40 samples after POSITION, which must be accepted and whose
 symbols are checked against the model. The drop is the value of DROP_COUNT. In the rows marked partly, the
