@@ -381,6 +381,23 @@ module dfe_tb;
   bit sixteen_reported;
   bit sixteen_stop;
 
+  // figures of the hold_sustained run: every channel's unread samples, the holds and the drops
+  int hold_peak_low[CHANNELS];
+  int hold_peak_high[CHANNELS];
+  real hold_peak_ns[CHANNELS];
+  int hold_reads[CHANNELS];
+  int hold_drops[CHANNELS];
+  real hold_length_ns;
+  int hold_count;
+  int hold_aborted;
+  real hold_drop_ns;
+  int hold_drop_hold;
+  bit hold_reported;
+  bit hold_stop;
+
+  // misses of the drop_range run, reported at its end
+  string drop_misses[$];
+
 
   // Bench procedures, kept in a class so that the simulator compiles each once
   class bench_procedures;
@@ -2689,6 +2706,448 @@ module dfe_tb;
       check_counters("budget_sixteen");
     endtask
 
+    // Send the bunched arrival of hold_sustained. In cycles 10g to 10g + 9 of every hundred, lane 0 carries
+    // channel g and lane 1 channel g + 8, so each buffer takes one sample a cycle for 20 cycles.
+    task hold_bunch_samples();
+      int cycle;
+      cycle = 0;
+      forever begin
+        @(negedge clk_fe);
+        if (cycle % 100 < 80) begin
+          int g;
+          g = (cycle % 100) / 10;
+          smp_data = {lane_word(g + 8, serial[g + 8]), lane_word(g, serial[g])};
+          for (int c = g; c < CHANNELS; c += 8) begin
+            arrival[c].push_back($realtime);
+            serial[c]++;
+          end
+          smp_valid = 1'b1;
+        end
+        else begin
+          smp_valid = 1'b0;
+        end
+        cycle++;
+      end
+    endtask
+
+    // Offer the sustained workload's bursts on a channel: 40 to 240 symbols, each 1 to 8 samples after the end
+    // of the one before or, one time in five, right at it, half of them seeded, on any of the channel's contexts
+    task hold_traffic(input int c);
+      while (run.traffic_on) begin
+        burst_t b;
+        logic [31:0] h;
+        int length;
+        int slot;
+        int gap;
+        h = mix(c, next_start[c], 29);
+        length = 40 + int'(h[15:0]) % 201;
+        slot = (c % 4) + 4 * int'(h[17:16]);
+        gap = (int'(h[25:18]) % 5 == 0) ? 0 : 1 + int'(h[28:26]);
+        wait_room(c);
+        if (!run.traffic_on)
+          break;
+        offer(c, slot, length, !engine_model[c / 4].known[slot] || h[31], gap, b);
+      end
+    endtask
+
+    // Hold sym_ready low for hold_ns and then high for flow_ns, again and again until until_ns
+    task hold_schedule(input real first_ns, input real hold_ns, input real flow_ns, input real until_ns);
+      delay_until(first_ns);
+      while (hold_ns > 0.0 && $realtime + hold_ns <= until_ns && !hold_stop) begin
+        hold_count++;
+        progress($sformatf("hold %0d: sym_ready low for %0.2f us", hold_count, hold_ns / 1000.0));
+        run.sym_ready_mode = 2;
+        #(hold_ns);
+        run.sym_ready_mode = 0;
+        #(flow_ns);
+      end
+    endtask
+
+    task hold_read_drops();
+      logic [31:0] data;
+      for (int c = 0; c < CHANNELS; c++) begin
+        reg_read32(REG_DROP + 10'(c), data);
+        hold_drops[c] = int'(data[15:0]);
+      end
+      reg_read32(REG_ABORTED, data);
+      hold_aborted = int'(data[15:0]);
+    endtask
+
+    function void hold_report();
+      int most;
+      hold_reported = 1'b1;
+      most = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        $display("RESULT channel %0d: most unread samples at least %0d (at %0.2f us), at most %0d; %0d reads; %0d samples dropped",
+                 c, hold_peak_low[c], hold_peak_ns[c] / 1000.0, hold_peak_high[c], hold_reads[c], hold_drops[c]);
+        if (hold_peak_low[c] > most)
+          most = hold_peak_low[c];
+      end
+      $display("RESULT holds of %0.2f us begun: %0d", hold_length_ns / 1000.0, hold_count);
+      $display("RESULT ABORTED reads %0d", hold_aborted);
+      $display("RESULT arrivals: at most %0d samples beyond one a cycle on a buffer, bound %0d", run.bound_peak,
+               BOUND_EXCESS);
+      if (hold_drop_ns > 0.0)
+        $display("RESULT drop flag first seen at %0.2f us, after the start of hold %0d", hold_drop_ns / 1000.0,
+                 hold_drop_hold);
+      else
+        $display("RESULT no drop flag seen");
+      $display("FIGURE hold_sustained_unread %0d", most);
+      $display("FIGURE hold_sustained_holds %0d", hold_count);
+    endfunction
+
+    // Read the positions of all sixteen channels in turn, and the drop flag after every fourth. A channel is
+    // read about every 4 us, so a short peak between two of its reads is missed. At the first drop the open
+    // bursts are marked disturbed, since the symbols of an aborted burst are not specified, and the offer
+    // ends.
+    task hold_watch();
+      logic [31:0] data;
+      while (!hold_stop) begin
+        for (int c = 0; c < CHANNELS && !hold_stop; c++) begin
+          int sent_before;
+          int low;
+          int high;
+          sent_before = serial[c] - base[c];
+          reg_read32(REG_POSITION + 10'(c), data);
+          if (data[16]) begin
+            hold_reads[c]++;
+            low = int'(16'(sent_before - int'(data[15:0])));
+            high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+            if (low > hold_peak_low[c]) begin
+              hold_peak_low[c] = low;
+              hold_peak_ns[c] = $realtime;
+              if (low > UNREAD_BUDGET - 10)
+                progress($sformatf("channel %0d: at least %0d samples unread", c, low));
+            end
+            if (high > hold_peak_high[c])
+              hold_peak_high[c] = high;
+          end
+          if (c % 4 != 3 || hold_drop_ns > 0.0)
+            continue;
+
+          // poll the drop flag
+          reg_read32(REG_STATUS, data);
+          if (data[10]) begin
+            hold_drop_ns = $realtime;
+            hold_drop_hold = hold_count;
+            progress($sformatf("drop flag set after the start of hold %0d", hold_count));
+            run.traffic_on = 1'b0;
+            mark_disturbed(-1);
+            hold_stop = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    // Test: the sustained workload with sym_ready held low again and again. All sixteen channels send at the
+    // nominal rate, one sample of each every ten clk_fe cycles (+pattern=spread, the default) or in the bunches
+    // of hold_bunch_samples (+pattern=bunch). From 40 us on, sym_ready is held low for hold_ns and then high for
+    // flow_ns, until total_ns of offered bursts have passed. No sample may be lost.
+    task test_hold_sustained();
+      string pattern;
+      real hold_ns;
+      real flow_ns;
+      real total_ns;
+      real start_ns;
+      real left_ns;
+      pattern = "spread";
+      hold_ns = STALL_SAFE_NS;
+      flow_ns = 30000.0;
+      total_ns = 700000.0;
+      void'($value$plusargs("pattern=%s", pattern));
+      void'($value$plusargs("hold_ns=%f", hold_ns));
+      void'($value$plusargs("flow_ns=%f", flow_ns));
+      void'($value$plusargs("total_ns=%f", total_ns));
+      run.watchdog_ns = total_ns + 150000.0;
+      hold_length_ns = hold_ns;
+      foreach (hold_peak_low[c]) begin
+        hold_peak_low[c] = 0;
+        hold_peak_high[c] = 0;
+        hold_peak_ns[c] = 0.0;
+        hold_reads[c] = 0;
+        hold_drops[c] = 0;
+      end
+      hold_count = 0;
+      hold_aborted = 0;
+      hold_drop_ns = 0.0;
+      hold_drop_hold = 0;
+      hold_reported = 1'b0;
+      hold_stop = 1'b0;
+      if (pattern != "spread" && pattern != "bunch") begin
+        fail($sformatf("no arrival pattern %s", pattern));
+        return;
+      end
+
+      // start the samples in the chosen pattern
+      bring_up();
+      if (pattern == "bunch") begin
+        run.fe_manual = 1'b1;
+        fork
+          hold_bunch_samples();
+        join_none
+      end
+      else begin
+        for (int c = 0; c < CHANNELS; c++)
+          channel_start(c);
+      end
+      progress($sformatf("sustained workload, %s arrival, holds of %0.2f us every %0.2f us", pattern,
+                         hold_ns / 1000.0, (hold_ns + flow_ns) / 1000.0));
+
+      // offer bursts, hold sym_ready and watch the positions
+      start_ns = $realtime;
+      run.traffic_on = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        automatic int channel = c;
+        next_start[c] = serial[c] + START_LEAD;
+        fork
+          hold_traffic(channel);
+        join_none
+      end
+      fork
+        hold_schedule(start_ns + 40000.0, hold_ns, flow_ns, start_ns + total_ns);
+      join_none
+      fork
+        hold_watch();
+      join_none
+
+      // Print the figures after the first failure of any kind. A symbol that differs from the model can come
+      // before the drop flag that explains it.
+      fork
+        while (!hold_reported) begin
+          if (run.errors > 0) begin
+            hold_stop = 1'b1;
+            #(500.0);
+            if (!hold_reported) begin
+              hold_read_drops();
+              hold_report();
+            end
+          end
+          #(200.0);
+        end
+      join_none
+      while ($realtime < start_ns + total_ns && hold_drop_ns == 0.0)
+        #(1000.0);
+
+      // stop offering and let the bursts end at the rate their samples arrive
+      progress($sformatf("offer ends after %0d holds", hold_count));
+      stop_traffic();
+      left_ns = 0.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        real channel_ns;
+        channel_ns = 0.0;
+        foreach (pending[c][i])
+          channel_ns += (pending[c][i].start + 2 * pending[c][i].length + 22 - serial[c]) * FE_PERIOD
+                        * spacing[c] / 10.0;
+        if (channel_ns > left_ns)
+          left_ns = channel_ns;
+      end
+      run.watchdog_ns = $realtime + 2.0 * left_ns + 50000.0;
+
+      // After a drop every open burst is disturbed, and the drain would close one whose samples are still to
+      // come, so wait for them first.
+      if (hold_drop_ns > 0.0)
+        #(left_ns + 10000.0);
+      drain(500.0, left_ns + 20000.0);
+      hold_stop = 1'b1;
+      #(2000.0);
+      if (!hold_reported) begin
+        hold_read_drops();
+        hold_report();
+      end
+
+      // no drop, no abort, and positions seen on every channel of a full run
+      for (int c = 0; c < CHANNELS; c++) begin
+        check(hold_drops[c] == 0, $sformatf("channel %0d: %0d samples dropped, the first drop after the start of hold %0d",
+                                            c, hold_drops[c], hold_drop_hold));
+        if (hold_drop_ns == 0.0)
+          check(hold_reads[c] > 20, $sformatf("channel %0d: only %0d position reads", c, hold_reads[c]));
+      end
+      check(hold_aborted == 0, $sformatf("ABORTED reads %0d", hold_aborted));
+      check(hold_ns == 0.0 || hold_count > 0, "no hold made");
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_no_drops("hold_sustained");
+      check_counters("hold_sustained");
+    endtask
+
+
+    // Note a miss of drop_range and fail on it only at the end, because a run ends 5 us after its first
+    // failure and the later steps would go unseen
+    function void drop_check(input bit condition, input string message);
+      if (condition)
+        return;
+      progress({"miss: ", message});
+      drop_misses.push_back(message);
+    endfunction
+
+    // Read the six rejection counters and ACCEPTED, in outcome order
+    task read_outcomes(output int counts[7]);
+      logic [31:0] data;
+      for (int k = 0; k < 6; k++) begin
+        reg_read32(REG_REJECT + 10'(k), data);
+        counts[k] = int'(data[15:0]);
+      end
+      reg_read32(REG_ACCEPTED, data);
+      counts[ACCEPT] = int'(data[15:0]);
+    endtask
+
+    // Test: a long drop under an accepted burst. One channel (+channel, default 0) sends a pair of samples
+    // every 20 clk_fe cycles, which is the highest average rate that the arrival bound allows, so a drop of
+    // 36,000 samples takes about 3.5 ms. With its engine disabled, a seeded burst A of 400 symbols starting 10
+    // samples ahead is accepted, with +queued also a burst Q behind it whose samples all fall in the drop. The
+    // engine is enabled once +drop samples (default 35,000) have arrived beyond the 128 words of the region, so
+    // at least that many are dropped. A, and Q, must then be aborted, and a descriptor 40 samples ahead of the
+    // position must be accepted and equalized on its named samples.
+    task test_drop_range();
+      int c;
+      int e;
+      int drop;
+      bit queued;
+      int position;
+      int enable_serial;
+      int dropped;
+      int aborted_expected;
+      int sent_before;
+      int low;
+      int high;
+      int position_serial;
+      int outcomes_before[7];
+      int outcomes_after[7];
+      real start_time;
+      burst_t a;
+      burst_t q;
+      burst_t n;
+      logic [31:0] h;
+      logic [31:0] data;
+      c = 0;
+      drop = 35000;
+      void'($value$plusargs("channel=%d", c));
+      void'($value$plusargs("drop=%d", drop));
+      queued = $test$plusargs("queued");
+      drop_misses.delete();
+      e = c / 4;
+      run.watchdog_ns = real'(drop + 3000) * FE_PERIOD * 10.0 + 200000.0;
+      bring_up();
+      channel_start(c);
+      known_position(c, position);
+      progress($sformatf("channel %0d: position 0x%04h known", c, position));
+
+      // hold A, and Q, on the disabled engine
+      reg_write32(REG_CTRL, 32'h0000_000F & ~(32'd1 << e));
+      h = mix(c, drop, 31);
+      a = new_burst(c, c % 4, 400, 1'b1, serial[c] + 10, ACCEPT);
+      send(a);
+      if (queued) begin
+        q = new_burst(c, c % 4 + 4, 10 + int'(h[7:0]) % 51, 1'b1, a.start + 2 * a.length + 22 + int'(h[23:8]) % 401,
+                      ACCEPT);
+        send(q);
+      end
+      mark_disturbed(c);
+      check_counters("bursts held on the disabled engine");
+      progress($sformatf("engine %0d disabled, A at 0x%04h to 0x%04h%s", e, 16'(a.start - base[c]),
+                         16'(a.start + 2 * a.length + 22 - base[c]),
+                         queued ? $sformatf(", Q of %0d symbols at 0x%04h to 0x%04h", q.length, 16'(q.start - base[c]),
+                                            16'(q.start + 2 * q.length + 22 - base[c])) : ""));
+
+      // let the region fill and the drop run to its target
+      while (serial[c] < a.start + drop + 128)
+        #(1000.0);
+      enable_serial = serial[c];
+      reg_write32(REG_CTRL, 32'h0000_000F);
+      progress($sformatf("engine %0d enabled, %0d samples after A's start", e, enable_serial - a.start));
+
+      // wait until the marker has been read, then for the aborts
+      aborted_expected = queued ? 2 : 1;
+      start_time = $realtime;
+      do begin
+        #(1000.0);
+        reg_read32(REG_DROP + 10'(c), data);
+      end while (!data[31] && $realtime - start_time < 50000.0);
+      drop_check(data[31] == 1'b1, $sformatf("channel %0d: no drop counted 50 us after the engine was enabled", c));
+      #(3000.0);
+      reg_read32(REG_ABORTED, data);
+      $display("ABORTED reads %0d, expected %0d", data[15:0], aborted_expected);
+      drop_check(data[15:0] == 16'(aborted_expected),
+                 $sformatf("ABORTED reads %0d after the marker was read, expected %0d", data[15:0], aborted_expected));
+      drain_channel(c, 3000.0);
+      drop_check(!a.ended_last && a.delivered < a.length,
+                 $sformatf("A gave %0d symbols, last marker %0b", a.delivered, a.ended_last));
+      if (queued)
+        drop_check(q.delivered == 0, $sformatf("Q gave %0d symbols", q.delivered));
+
+      // DROP_COUNT, the drop flag and POSITION
+      reg_read32(REG_DROP + 10'(c), data);
+      dropped = int'(data[15:0]);
+      $display("channel %0d: %0d samples dropped, %0d offered after A's start", c, dropped, serial[c] - a.start);
+      $display("FIGURE drop_range_dropped %0d", dropped);
+      drop_check(dropped >= drop && dropped < enable_serial - a.start,
+                 $sformatf("channel %0d: DROP_COUNT %0d, expected %0d to %0d", c, dropped, drop,
+                           enable_serial - a.start - 1));
+      drop_check(dropped <= drop + 256,
+                 $sformatf("channel %0d: %0d samples dropped, more than 256 past the target %0d, so the form does not test the length it names",
+                           c, dropped, drop));
+      reg_read32(REG_STATUS, data);
+      drop_check(data[10] == 1'b1, "drop sticky flag clear after the drop");
+      sent_before = serial[c] - base[c];
+      reg_read32(REG_POSITION + 10'(c), data);
+      low = int'(16'(sent_before - int'(data[15:0])));
+      high = int'(16'(serial[c] - base[c] - int'(data[15:0])));
+      position = int'(data[15:0]);
+      position_serial = base[c] + sent_before - low;
+      $display("channel %0d: POSITION 0x%04h, known %0b, %0d to %0d samples unread", c, position, data[16], low, high);
+      drop_check(data[16] == 1'b1, $sformatf("channel %0d: position unknown after the drop", c));
+      // An idle sample is read once 32 later samples have arrived. The newest two pairs may still be crossing
+      // into the core, so 36 samples are allowed.
+      drop_check(high >= 32 && low <= 36,
+                 $sformatf("channel %0d: %0d to %0d samples unread, expected 32 to 36", c, low, high));
+      reg_write32(REG_DROP + 10'(c), 32'h0);
+      reg_write32(REG_STATUS_CLR, 32'h400);
+
+      // a descriptor 40 samples ahead of the position
+      n = new_burst(c, c % 4 + 8, 60, 1'b1, position_serial + 40, ACCEPT);
+      $display("descriptor at 0x%04h, POSITION 0x%04h, A's end 0x%04h%s", 16'(n.start - base[c]), position,
+               16'(a.start + 2 * a.length + 22 - base[c]),
+               queued ? $sformatf(", Q's end 0x%04h", 16'(q.start + 2 * q.length + 22 - base[c])) : "");
+      read_outcomes(outcomes_before);
+      send(n);
+      read_outcomes(outcomes_after);
+      if (outcomes_after[ACCEPT] != outcomes_before[ACCEPT] + 1) begin
+        int given;
+        outcome_t outcome;
+        given = -1;
+        for (int k = 0; k < 6; k++)
+          if (outcomes_after[k] != outcomes_before[k])
+            given = k;
+        outcome = outcome_t'((given >= 0) ? given : ACCEPT);
+        drop_check(1'b0, $sformatf("descriptor 40 samples ahead of POSITION 0x%04h not accepted but %s", position,
+                                   (given >= 0) ? outcome.name() : "not counted"));
+
+        // book the outcome that the block gave, so that the later checks count this failure once
+        if (given >= 0) begin
+          expect_count[ACCEPT]--;
+          expect_count[given]++;
+          pending[c].delete(pending[c].size() - 1);
+        end
+      end
+      else begin
+        start_time = $realtime;
+        while (!n.done && $realtime - start_time < 60000.0)
+          #(500.0);
+        drop_check(n.done && n.delivered == n.length,
+                   $sformatf("burst after the drop delivered %0d of %0d symbols", n.delivered, n.length));
+      end
+      reg_read32(REG_DROP + 10'(c), data);
+      drop_check(data == 32'd0, $sformatf("channel %0d: DROP_COUNT %h after the drop was cleared", c, data));
+      reg_read32(REG_STATUS, data);
+      drop_check(data[10] == 1'b0, "drop sticky flag set again after its clear");
+
+      // fail on the misses, then drain
+      foreach (drop_misses[k])
+        fail(drop_misses[k]);
+      drain(500.0, 20000.0);
+      check(run.unchecked == 0, "symbols on unknown contexts");
+      check_counters("drop_range");
+    endtask
+
     // Test: sym_ready held low to the limit, then past it
     task test_stall();
       int at_stall[CHANNELS];
@@ -4226,6 +4685,8 @@ module dfe_tb;
         run.watchdog_ns = 250000.0;
         proc.test_budget_sixteen();
       end
+      "hold_sustained": proc.test_hold_sustained();
+      "drop_range": proc.test_drop_range();
       "reset_all": begin
         run.watchdog_ns = 200000.0;
         proc.test_reset_all();
