@@ -85,6 +85,20 @@ Case          Drop       Q after   Before (a1b2fb1)                       After 
 The twelve runs of the design description, ``budget_worst`` and ``budget_sixteen`` pass on 8b1886c in
 Verilator.
 
+The testbench run ``drop_range`` checks the same cases from the testbench itself. Its ten forms
+(``tests/cases/long_runs/run.sh two drop``, two at a time) all pass on 962c01c, whose RTL is that of 8b1886c:
+
+=============  ==============  ===============  ===========
+Form           DROP_COUNT      ABORTED          Result
+=============  ==============  ===============  ===========
+6000           6,008           1                pass
+32500          32,508          1                pass
+32900          32,908          1                pass
+33600          33,604          1                pass
+35300          35,304          1                pass
+each queued    as above        2                pass
+=============  ==============  ===============  ===========
+
 Synthesis
 ---------
 
@@ -106,7 +120,7 @@ slack at 7.3 ns, and the sequencer's worst register endpoint stays ``issued_rema
 Not checked
 -----------
 
-* The probe is not part of the testbench, and the testbench has no run with a drop over 32,767 samples yet.
+* ``drop_range`` is not in the design description, so sign-off's bench does not run it.
 * A queued burst that is only partly dropped (its start dropped, its end after the marker) ran only with
   drops that put the marker less than 32,768 samples past its start, where the signed difference was right
   before the fix too. A burst is at most 8,212 samples long, so a marker inside it is never 32,768 samples
