@@ -103,5 +103,5 @@ scan_ends_1,both,91ab806,slack,4,0.344,,0.149,,,,,"engine chains walked toward t
 ci_9,,c91a30e,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run failed in 569 s, the placed engine's spare cells had 828 supply pins off the grid (fixed in 090e281)"
 ci_10,,a41e9e4,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 569 s (make ci 565 s)"
 drc_extra_top_6,dfe_top,e556745,drc,4,,,,,0,,,"the kit's extra DRC rules on the top GDS of e556745 (sha256 c23179f0..., equal to signoff_clean_9's): drc 3 of 3 items pass in 6544 s at 4 threads; not signed off"
-long_drop_1,dfe_top,8b1886c,bench,4,,,,,,,,"probe runs outside the testbench: drops of 4370 to 35910 samples under an accepted burst, with and without a queued burst, pass; before the fix (a1b2fb1) 4 of 10 failed once the marker lay 32768 or more samples past an end or start; design description runs 12 of 12, budget_worst and budget_sixteen pass"
+long_drop_1,dfe_top,8b1886c,bench,4,,,,,,,,"probe runs outside the testbench: drops of 4370 to 35910 samples under an accepted burst, with and without a queued burst, pass; before the fix (a1b2fb1) 4 of 10 failed once the marker lay 32768 or more samples past an end or start; design description runs 12 of 12, budget_worst and budget_sixteen pass; the testbench run drop_range passes in 10 of 10 forms on 962c01c"
 long_drop_1_synth,dfe_top,8b1886c,synth,4,,,,,,8219231,44415,"994588 um2 of the top's own cells; 42703 logic cells; 43321 cells and 41554 logic cells on 3f07337"
