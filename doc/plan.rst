@@ -577,6 +577,30 @@ four runs. In its eight forms and both simulators no channel drops a sample, a c
 94 words, and every merge FIFO fills during the hold, a figure that a testbench probe gives because no register
 does (run record Buffer budget on all sixteen channels).
 
+Positions and drops
+-------------------
+
+The sequencer keeps a 16-bit position for each channel, the count of its next unread sample, and advances it by
+one for every word that it reads. It compares the position with the head burst's start (before, at or past
+it) and with the end of the channel's last accepted burst (passed or not) as signed 16-bit differences. These
+hold while the position moves a sample at a time and every start lies less than 32,768 samples ahead of it.
+
+A marker moves the position in one step. When an idle read returns a marker while the position is known, the
+sequencer keeps the position that it expected (``drop_base``) and takes the marker's count as the new position,
+so the drop runs from ``drop_base`` up to the new position, 1 to 65,535 samples. The drop is reported on the
+channel's turn of the 16-cycle service counter. In that cycle the drop's length and the offsets of the two
+burst slots' starts and of the last end from ``drop_base`` are registered, and in the next cycle each offset is
+compared with the length. A start whose offset is below the length, or an end whose offset is at most the
+length, was passed by the drop, and it is marked so (``start_dropped``, ``end_dropped``). A marked start counts
+as past and its burst is aborted at the channel's next turn. A marked end counts as passed, so the overlap rule
+no longer applies to it. The marks are cleared when their slot or end is written by a new descriptor. The
+offsets and the length are unsigned differences from the same base, so the marks are right for every drop of
+1 to 65,535 samples.
+
+While a drop is pending the channel reads no idle sample, opens no burst and has no descriptor evaluated, so
+nothing acts on a position whose starts and end are not yet marked. That delays a descriptor of the channel
+by at most 17 cycles after the marker returns.
+
 
 Ingress estimator
 =================
@@ -638,6 +662,14 @@ ever see synchronous changes from the other. Each side therefore synchronizes bo
 pointer, synchronously while either is asserted. A side's own reset passes through extra stages on the way
 (two in ``clk_fe``, three in ``clk_core``), so the other side has stopped before the pointers that it samples
 are cleared. Neither buffer port reads or writes until both sides are out of reset.
+
+``dsc_ready`` is lowered the same way. It is a ``clk_core`` flop that only the core reset clears
+asynchronously, and its next value is low once ``fe_alive``, the output of the sequencer's ``sync_bit`` of
+``rst_fe_n``, is low. It is therefore low after the third ``clk_core`` edge after the fall of ``rst_fe_n``, or
+the fourth when the first stage goes metastable, a cycle ahead of the run flop. A descriptor transferred before
+then is either evaluated while the run flop is still high, and an accepted one is then aborted by the flush
+(``abort_intake`` counts one accepted in the flush cycle), or it stays in the intake register until the
+buffers restart.
 
 Effect of each reset alone
 --------------------------
@@ -1027,20 +1059,12 @@ needs a new register therefore needs new base layers.
 Build warnings
 ==============
 
-A clean build leaves four warnings that point at possible hazards. None is one in ``func`` or ``shift``:
+A clean build leaves three warnings that point at possible hazards. None is one in ``func`` or ``shift``:
 
-* Synthesis finds that registers of ``clk_core`` which can change together meet in the asynchronous reset
-  of ``dsc_ready`` in the burst sequencer, the AND of ``rst_n`` (the core reset synchronizer's output) and
-  ``fe_guard_n`` (the output of ``u_fe_guard``, a synchronizer of ``rst_fe_n`` in ``clk_core``). An AND can
-  pulse only when one input rises while the other falls. In ``func`` each input is the last stage of a reset
-  synchronizer, which a clock edge only ever raises, and which falls only through its asynchronous reset pin.
-  The one race left is a reset pin asserted just as the other synchronizer releases, where the pulse
-  follows a clock edge and ends before the next, so ``dsc_ready`` stays cleared. In ``shift`` and capture
-  ``test_mode`` passes the reset pins straight through, and the tester holds them inactive.
 * Synthesis builds a choice in front of a clear, or in front of what it takes for a synchronizer's first
   stage, from gates, because the glitch-free cell it wants is not in the kit. These are the test bypasses of
-  the reset synchronizers (``u_core_reset``, ``u_fe_reset``, ``u_reg_bank.u_reg_reset`` and
-  ``u_burst_sequencer.u_fe_guard`` at the top, ``u_reset`` in the engine),
+  the reset synchronizers (``u_core_reset``, ``u_fe_reset`` and ``u_reg_bank.u_reg_reset`` at the top,
+  ``u_reset`` in the engine),
   ``test_mode ? rst_n : stage[1]``. Such a choice can pulse only when its select and an input change
   together. The select is ``test_mode``, which is constant within each mode (0 in ``func``, 1 in ``shift``),
   so neither mode sees a pulse. A change of ``test_mode`` itself can pulse every reset while the reset pins
