@@ -385,7 +385,7 @@ Reset           Samples                    Descriptors           Soft symbols   
    Every channel's buffer is flushed, and the first stored sample of each channel after the reset is preceded
    by a marker. Samples that arrive while the core is in reset, and at the first two ``clk_fe`` edges after
    the release, are dropped but advance the counts, and they are not counted as drops. From the third
-   ``clk_fe`` edge on, samples are stored again. ``dsc_ready`` rises a few cycles after the release.
+   ``clk_fe`` edge on, samples are stored again.
    ``reg_ack`` can still rise at the first two ``clk_reg`` edges after the reset falls, and does not rise
    from the third edge until two ``clk_reg`` cycles after the core's release. A request acknowledged before
    that third edge was performed before the reset, and the reset clears its effect as it clears every
@@ -402,12 +402,9 @@ Reset           Samples                    Descriptors           Soft symbols   
    rejected as late until a marker has made its channel's position known again. Registers, counters and
    contexts are kept.
 
-   A descriptor can still be transferred after the fall, until ``dsc_ready`` is low, and it has one outcome
-   like any other. If its channel's turn comes while the buffers still run, it is decided against the state
-   before the reset, and if it is accepted it is aborted with the other bursts. Otherwise it waits in the
-   intake and is decided after the buffers are out of reset, and its start then counts from 0 like the new
-   sample counts. Which of the two happens depends on the cycle of the fall. Do not offer one while you
-   assert ``rst_fe_n``.
+   A descriptor transferred at the first three ``clk_core`` edges after the fall is either decided before
+   the reset, and then aborted with the other bursts if it is accepted, or decided after the restart, where
+   its start counts from 0. Do not offer one while you assert ``rst_fe_n``.
 
 ``rst_reg_n`` alone
    Clears only the handshake. A request in progress is abandoned. If its access had already started in the
