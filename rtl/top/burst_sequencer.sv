@@ -75,6 +75,7 @@ module burst_sequencer
   localparam int KEEP = keep_of(LANES_DEFAULT);
   localparam int WINDOW_EXTRA = NUM_TAPS_FF - 2;
   localparam int S_LONG = S_MAX + S_MIN - 1;
+  localparam int S_TAIL = 4 * S_MIN;
 
   typedef struct packed {
     logic [3:0]  context_id;
@@ -225,6 +226,9 @@ module burst_sequencer
   logic [NUM_ENGINES-1:0][4:0]           smp_used;
   logic [NUM_ENGINES-1:0]                cmd_outstanding;
   logic [NUM_ENGINES-1:0][1:0]           last_served;
+  logic [NUM_ENGINES-1:0][3:0]           owed;
+  logic [3:0]                            owed_mask;
+  logic                                  owed_first;
   logic [NUM_ENGINES-1:0]                cont_ok;
   logic [NUM_ENGINES-1:0][1:0]           cont_member;
   logic [NUM_ENGINES-1:0][5:0]           slice_total;
@@ -648,6 +652,7 @@ module burst_sequencer
   logic [NUM_ENGINES-1:0][1:0]          kill_member;
   logic [NUM_ENGINES-1:0]               fire_engine;
   logic [3:0]                           candidate;
+  logic                                 chosen_owed;
   logic                                 chosen_valid;
   logic [1:0]                           chosen_member;
   logic [3:0]                           chosen;
@@ -721,7 +726,8 @@ module burst_sequencer
                   && seed_ok && !(kill_valid[e] && (kill_member[e] == 2'(k)));
     end
 
-    pick = pick_after(candidate, last_served[e]);
+    pick = pick_after(candidate & owed_mask, last_served[e]);
+    chosen_owed = owed_first;
     chosen_valid = pick[2];
     chosen_member = pick[1:0];
     chosen = {e, pick[1:0]};
@@ -796,6 +802,33 @@ module burst_sequencer
 
     for (int k = 0; k < NUM_ENGINES; k++) begin
       fire_engine[k] = fire && (e == 2'(k));
+    end
+  end
+
+  // Serve a channel whose burst ended with a short slice ahead of the
+  // round-robin order, without moving the order on. The mask is set up a
+  // cycle ahead for the engine of the next issue turn, to keep it off the
+  // issuer's path; a channel that stops being ready in that cycle only
+  // delays the engine's command by one turn.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_mask <= '1;
+      owed_first <= 1'b0;
+    end else begin
+      logic [1:0] next_engine;
+      logic [3:0] owed_ready;
+      next_engine = issue_turn + 2'd1;
+      for (int k = 0; k < 4; k++) begin
+        logic [3:0] c;
+        logic       needs_seed;
+        logic       seed_ok;
+        c = {next_engine, 2'(k)};
+        needs_seed = !head_commanded[c] && head_seed[c];
+        seed_ok = !needs_seed || (owner_valid[next_engine] && (owner_member[next_engine] == 2'(k)) && seed_ready[next_engine]);
+        owed_ready[k] = owed[next_engine][k] && plan_ready[c] && !settle[c] && head_open[c] && queue_valid[c][0] && seed_ok;
+      end
+      owed_first <= |owed_ready;
+      owed_mask <= (|owed_ready) ? owed_ready : 4'hF;
     end
   end
 
@@ -882,6 +915,7 @@ module burst_sequencer
       cmd_outstanding <= '0;
       cmd_valid <= '0;
       last_served <= '0;
+      owed <= '0;
       cont_ok <= '0;
       cont_member <= '0;
       slice_total <= '0;
@@ -914,8 +948,17 @@ module burst_sequencer
 
         cmd_valid[e] <= fire_engine[e];
 
-        if (fire_engine[e]) begin
+        if (fire_engine[e] && !chosen_owed) begin
           last_served[e] <= chosen_member;
+        end
+
+        // Owe a turn after a short last slice, until the channel's next slice
+        for (int k = 0; k < 4; k++) begin
+          if (!run_copy[e] || !engine_enable[e] || (kill_valid[e] && (kill_member[e] == 2'(k)))) begin
+            owed[e][k] <= 1'b0;
+          end else if (fire_engine[e] && (chosen_member == 2'(k))) begin
+            owed[e][k] <= chosen_last && !chosen_cont && (chosen_count < 6'(S_TAIL));
+          end
         end
 
         if (fire_engine[e] && chosen_cont) begin
