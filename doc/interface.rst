@@ -237,28 +237,34 @@ At L = 4 an engine's slicer idles for 15 cycles at each change of slice (21 cycl
 one slice to the first of the next, measured in the testbench's ``budget_worst`` run). An engine therefore
 keeps up with four busy channels with slices of at least 1.45 x 15 = 22 symbols (see the design
 specification, section Throughput budget), and a channel's unread samples then peak at 4 x (6 x 22 + 15) x
-10.24 / 137 = 44 words. A burst end can hold a channel's samples for about two rounds instead of one. With
-every channel's bursts back to back at the full nominal load, the run measured up to 70 unread words with
-``sym_ready`` high, and the remaining 24 words fill in about 2.3 us.
+10.24 / 137 = 44 words. A burst that ends with a short slice is followed by the channel's next burst ahead of
+the engine's round-robin order (design specification, section Slices), so a burst end holds a channel's
+samples for about one round and the short slice. With every channel's bursts back to back at the full nominal
+load, ``budget_worst`` measured up to 61 unread words with ``sym_ready`` high, and the remaining 33 words fill
+in about 3.2 us.
 
 The testbench's sustained workload has sixteen channels at the nominal rate and bursts of 40 to 240 symbols a
-few samples apart. Its unread samples peaked at 46 to 76 words, and a hold of 3.5 us lost no sample in five
-runs with different seeds, while a hold of 4 us lost samples in three of them.
+few samples apart. The testbench run ``hold_sustained`` holds ``sym_ready`` low every 33 us over 700 us, in both
+arrival patterns with seeds 1 to 4. With holds of 2 us and of 2.5 us no form lost a sample, and the unread
+samples read from POSITION peaked at 71 to 84 and at 83 to 102 words. With holds of 3 us every form lost
+samples, first in holds 3 to 17, so the design does not yet keep the limit below.
 
 You can hold ``sym_ready`` low for up to 3 us at the load of that workload without losing a sample, and for
 up to 1 us at the full nominal load. Allow about 30 us of normal flow afterwards for the backlog to drain
 before the limit applies again, because slices of S_MAX symbols give an engine 21.7 Msym/s, some 3.3 Msym/s
 above that workload's need. A longer stall drops samples, which are handled as under Buffering and drops.
 
-With a 1 us hold at the full nominal load, ``budget_worst`` reached at most 71 unread words and dropped
-nothing. Holds of 2 and 3 us there also lost no sample, with up to 88 words unread, and a hold of 4 us dropped
-samples (run record Engine gap fix in the RTL). The workload figures above, 46 to 76 words and the holds of
-3.5 and 4 us, were measured before the engine's change-over was shortened and have not been measured again.
+With a 1 us hold at the full nominal load, ``budget_worst`` reached at most 61 unread words in its eight forms
+and dropped nothing (run record Repeated holds at the sustained workload). Holds of 2 and 3 us there lost no
+sample, with up to 88 words unread, and a hold of 4 us dropped samples (run record Engine gap fix in the RTL).
+These three figures were measured before the owed turn of section Slices of the design specification and have
+not been measured again.
 
 With all sixteen channels at the full nominal load and a 1 us hold, the testbench run ``budget_sixteen`` dropped
-nothing on any channel in its eight forms and both simulators, reached at most 80 unread words on a channel,
-at a burst end with ``sym_ready`` high, and filled every engine's merge FIFO (8 of 8 entries) during the hold
-(run record Buffer budget on all sixteen channels). These figures hold for samples that arrive in the
+nothing on any channel in its eight forms in Verilator and reached at most 70 unread words on a channel (run
+record Repeated holds at the sustained workload). Before the owed turn it also passed in the four-state
+simulator and filled every engine's merge FIFO (8 of 8 entries) during the hold (run record Buffer budget on
+all sixteen channels). These figures hold for samples that arrive in the
 nominal bunches, ten a channel in every hundred ``clk_fe`` cycles, with the channels of different buffers
 staggered. The arrival bound above also allows bunches of many more samples on one channel, which the buffer
 budget of the design specification does not cover.

@@ -447,6 +447,13 @@ engine.
   round-robin order after the channel of the most recent slice. One issuer serves the four engines in turn,
   one a cycle, so a command follows the credit within four cycles. Each engine also evaluates one of its
   channels a cycle, so a burst opens, and a descriptor is decided, within four cycles of its conditions.
+* A channel whose burst ends with a slice of fewer than 4 S_MIN symbols (16 at L = 4, a cont not counted) is
+  owed a turn. Once its next burst is ready, it is served ahead of the others, in round-robin order among
+  the owed channels, and its slice leaves the round-robin order where it was. A short last slice takes few
+  of the channel's samples, and the next burst cannot open before that slice's samples are read, so without
+  this the next burst's samples would wait a further round. The issuer prepares the owed channels of an
+  engine in the cycle before the engine's turn. Where an owed channel stops being ready in that cycle, the
+  engine's command waits one more turn, four cycles.
 * If only the channel of the most recent slice is ready, the sequencer extends that slice with a cont of at
   least S_MIN symbols, as long as the slice stays within S_MAX. A cont needs no swap and no refill.
 * A slice or cont takes S = min(A, S_MAX - C) symbols, where A is the number of further symbols whose
@@ -549,6 +556,9 @@ channels after it.
   eighth new sample on. Its own slice takes only samples present at its command, or else consumes the
   channel's new samples. The worst interval is thus 321 + 3 x 297 = 1,212 cycles as well.
 * No slice waits for samples, so the budget needs no allowance for waits.
+* An owed turn (section Slices) puts the owed channel's next slice into the intervals of the engine's other
+  channels, once for each burst that ends with a short slice. The interval above does not include it, and
+  the testbench runs below measure the occupancy with it.
 
 At L = 6, with the same 15 idle cycles, four slices of S_MAX take 4 x (4 x 48 + 15) = 828 cycles and bring 62
 words of the 92. The budget assumes that the gap after a slice longer than S_MIN is the 15 idle cycles of the
@@ -563,9 +573,10 @@ arrival bound, with ``sym_ready`` high. Its slices settle at 4 to 25 symbols (me
 between slices is 21 cycles from last to first symbol, the most unread samples of a channel read from POSITION
 is 52 of the 94 words, and no sample is dropped. The ``budget_worst`` run keeps two bursts queued back to back
 on each of engine 0's channels and holds ``sym_ready`` low for 1 us. At a burst end whose rest was not present
-at the command, the next burst's samples wait about two rounds, and a channel's commands came up to 1,026
-cycles apart over a burst end in its default form. In the eight forms of the run record "Engine gap fix in the
-RTL" the most unread samples of a channel is 71 of the 94 words, with no drop. While bursts are offered at these
+at the command, the next burst's samples wait for the last slice and then for the owed turn of section Slices,
+and in the default form a channel's commands came 750 to 1,083 cycles apart over a burst end. In its eight
+forms (run record Repeated holds at the sustained workload) the most unread samples of a channel is 61 of the
+94 words, with no drop. While bursts are offered at these
 loads no slice reaches 47 symbols, so the worst interval above was not produced by the testbench. The design before that change idled 28 cycles at a change of slice and failed
 ``budget_worst`` with 110 unread samples and 17 dropped (run record Buffer budget at the full nominal load).
 The ``budget_sixteen`` run puts the load of ``budget_worst`` on all sixteen channels at once, with the engines'
