@@ -41,6 +41,12 @@ and 23 and 63 did worse because the owed slices then delay the other channels mo
 that served channels in order of their uncommitted samples did no better, and one that let a slice take the
 rest of its burst up to 8 symbols before the samples were present gave wrong soft symbols, so neither was kept.
 
+On copies of c65f90b, a cap on the planned slice below S_MAX let some forms pass with 3 us holds. A cap of 28
+symbols passed 4 of the 8 forms, 32 passed 2, and 24 and 40 passed none. A cap of 32 with owed slices cut to 16
+symbols passed 3. None of these passed all eight, the results do not fall steadily with the cap, and a cap
+below S_MAX changes the throughput budget of the design specification, so none was kept or run through the
+other benches.
+
 Results
 -------
 
