@@ -54,14 +54,14 @@ Results
 with ``+hold_ns``. The design before is a1b2fb1 with the testbench of a89c708, and after is c65f90b. Most
 unread is the testbench's own figure from POSITION, followed by the probe's exact peak over all channels.
 
-===========  ========================  ==========================  =========================  ==========================
-Hold         Forms passing, before     Most unread, before         Forms passing, after       Most unread, after
-===========  ========================  ==========================  =========================  ==========================
-none         8 of 8 (300 us)           52 to 62, probe 56 to 65    8 of 8 (300 us)            52 to 62, probe 49 to 60
-2 us         8 of 8                    80 to 91, probe 88 to 106   8 of 8                     71 to 84, probe 82 to 94
-2.5 us       2 of 8                    92 to 112, probe 103 to 111 8 of 8                     83 to 102, probe 90 to 112
-3 us         0 of 8, holds 1 to 7      93 to 108, probe 103 to 125 0 of 8, holds 3 to 17      93 to 110, probe 102 to 111
-===========  ========================  ==========================  =========================  ==========================
+======  =====================  ===========================  =====================  ===========================
+Hold    Forms passing, before  Most unread, before          Forms passing, after   Most unread, after
+======  =====================  ===========================  =====================  ===========================
+none    8 of 8 (300 us)        52 to 62, probe 56 to 65     8 of 8 (300 us)        52 to 62, probe 49 to 60
+2 us    8 of 8                 80 to 91, probe 88 to 106    8 of 8                 71 to 84, probe 82 to 94
+2.5 us  2 of 8                 92 to 112, probe 103 to 111  8 of 8                 83 to 102, probe 90 to 112
+3 us    0 of 8, holds 1 to 7   93 to 108, probe 103 to 125  0 of 8, holds 3 to 17  93 to 110, probe 102 to 111
+======  =====================  ===========================  =====================  ===========================
 
 The first drop at 3 us after the fix, by form: spread seeds 1 to 4 in holds 4, 17, 3 and 12, bunch seeds 1 to
 4 in holds 3, 3, 3 and 10. In five forms the run ended on a soft symbol that differed from the model before the
