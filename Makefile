@@ -6,7 +6,7 @@
 #   make signoff-level LEVEL=...  the same for one level
 #   make drc-extra LEVEL=dfe_top  the kit's extra DRC rules, which the top's whole run leaves out
 #   make <stage>-<level>          the same for one level, such as place-dfe_top
-#   make ci                       the checks of every landing (benches, mutants, engine
+#   make ci                       the checks of every landing (benches, unit tests, mutants, engine
 #                                 through placement, equivalence, early sign-off, targets)
 #   make trial-dfe_engine         trial synthesis at each LANES value
 #
@@ -350,7 +350,7 @@ $(addprefix rule-,$(RULES)): rule-%: $(B)/finish/finish.odb
 # through placement and its checks, then equivalence. The early sign-off and the
 # floorplan targets of the engine take its placement; the top's early sign-off
 # takes its synthesized netlist, which reads the engine's views.
-.PHONY: ci ci-functions ci-layout ci-bench ci-mutants ci-coverage ci-coverage-engine ci-coverage-top ci-engine ci-early ci-floorplan ci-check-cases ci-level \
+.PHONY: ci ci-functions ci-layout ci-units ci-bench ci-mutants ci-coverage ci-coverage-engine ci-coverage-top ci-engine ci-early ci-floorplan ci-check-cases ci-level \
         ci-bench-engine ci-bench-top ci-mutants-engine ci-mutants-top ci-early-engine ci-early-top \
         floorplan-targets rules signoff-run signoff-timing drc-extra scan-shift bench-4state $(addprefix rule-,$(RULES)) \
         signoff-level floorplan-targets-routed flat-timing clock-insertion four-state
@@ -358,7 +358,13 @@ $(addprefix rule-,$(RULES)): rule-%: $(B)/finish/finish.odb
 ci:
 	+$(MAKE) -j2 ci-functions ci-layout
 
-ci-functions: ci-bench ci-mutants ci-coverage
+ci-functions: ci-bench ci-mutants ci-coverage ci-units
+
+# unit tests of the top's service units, and the top-level runs outside the design
+# description that are short enough for every landing (adapt_off, reset_fe_ready)
+ci-units:
+	tests/services/run.sh
+	THREADS=$(THREADS) tests/cases/extra_runs/run.sh
 
 ci-layout:
 	+$(MAKE) -j1 ci-engine ci-early ci-floorplan ci-check-cases

@@ -66,7 +66,7 @@ for name in $runs; do
   fi
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   grep -E "^BENCH FAIL|: $name: " "$log" | head -n 40
-  if [ $code -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)" = "BENCH PASS" ] \
+  if [ $code -eq 0 ] && [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|%Fatal' "$log"; then
     verdict=PASS
   else
