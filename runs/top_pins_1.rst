@@ -11,25 +11,31 @@ Fix
 ---
 
 ``scripts/pins/pin_table.py`` reads a placed DEF and writes a ``place_pin`` command with the layer, centre and
-size of each pin that matches its patterns. Release 1.2 (2ddcac9) was rebuilt to its top floorplan in a clone
-(engine flow to its views, then ``make floorplan LEVEL=dfe_top ENGINE_TIMING=build/dfe_engine/views``), and
-the table ``flow/dfe_top/pins.tcl`` was written from that DEF for the sample, register, scan and descriptor
-pins (210 of them). The top floorplan now sources the table in place of the pin placer, and stops where a pin
-lies outside its region.
+size of each pin that matches its patterns. The top floorplan now sources the table ``flow/dfe_top/pins.tcl``
+for the sample, register, scan and descriptor pins (210 of them) in place of the pin placer, and stops where a
+pin lies outside its designed region.
+
+The table must come from release 1.2's own floorplan. Release 1.2 (2ddcac9) was rebuilt in a clone at 8
+threads: the engine flow to its views, its parasitics from ``signoff run --only parasitics``, its hand-off
+timing models from those in one session a corner (``flow/lib/handoff_model.tcl``), and the top flow to its
+finished database. The top's finished DEF then had release 1.2's sha256 (``ca33783a...``), and the table was
+written from that build's floorplan DEF. A first table, written from a floorplan that read the engine's
+views-stage models in synthesis, differed from it in 177 of the 210 pins, because synthesis reads the engine's
+timing model and gave another netlist (the two synthesized netlists differed).
 
 Results
 -------
 
-A floorplan of the current RTL with the table (``make floorplan LEVEL=dfe_top THREADS=4`` on the views
-stage's engine models) gave all 250 signal pins the layer, centre and size of the rebuilt release 1.2
-floorplan (the pin tables of both DEF files, all pins, compared equal). With ``dsc_data[0]`` moved to x =
-1000.32 um in a scratch copy of the table, the stage stopped::
+A floorplan of the current RTL with the first table (``make floorplan LEVEL=dfe_top THREADS=4``) gave all 250
+signal pins the layer, centre and size of the floorplan that the table was written from (the pin tables of both
+DEF files, all pins, compared equal). With ``dsc_data[0]`` moved to x = 1000.32 um in a scratch copy of the
+table, the stage stopped::
 
     Error: floorplan.tcl, 377 floorplan: pin dsc_data[0] at (1000.32, 0.36) lies outside its region, bottom 2124 to 2624
 
 Not checked
 -----------
 
-The release 1.2 floorplan was rebuilt with the engine's views-stage timing models in synthesis, where release
-1.2 read its hand-off models. The clock and reset pins can still move by half a reserved-track step in the
-route stage, as before.
+The rebuilt release 1.2 top was not streamed to GDS (its engine was built only to its views), and only its
+finished DEF was compared. The clock and reset pins can still move by half a reserved-track step in the route
+stage, as before, and the symbol pins are placed by formula, as in release 1.2.
