@@ -253,3 +253,60 @@ that broke the plan as first written, with the fix taken and the run that covers
        all sixteen channels' drops.
      - ``budget_sixteen`` (``tests/cases/buffer_budget/sixteen.sh``, eight forms, both simulators;
        ``load16_1``)
+
+Found in the RTL of release 1.2
+===============================
+
+Five further cases broke the design after release 1.2, four seen in simulation at the top's ports and two
+read in the RTL and the sign-off crossing report. Each has a test that fails on the RTL of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - At the sustained workload, ``sym_ready`` held low for 3 us every 33 us loses samples within a few holds.
+       A burst that ends with a short last slice leaves its channel's next burst waiting another whole round
+       of the engine, while slices have grown after the hold.
+     - high
+     - FAULT1_FIX
+     - ``hold_sustained`` (``tests/cases/long_runs/run.sh hold``, two arrival patterns, four seeds; run record
+       HOLD_RECORD)
+   * - 24
+     - Writing CTRL = 0 while an estimator update collects or adapts finishes that update with step code 0,
+       the largest step, because the step code was read from CTRL only after the run was collected.
+     - medium
+     - The step code is taken with the run, when its 24th sample is accepted.
+     - ``adapt_off`` (``tests/cases/extra_runs/run.sh``, the write falling in each phase of an update)
+   * - 25
+     - A drop of more than 32,767 samples reverses the signed 16-bit comparisons of the position with the last
+       burst's end and a queued burst's start: a descriptor ahead of the position is rejected as overlap for
+       another 32,768 samples, and a burst queued within the drop runs 65,536 samples later on other samples.
+     - high
+     - At the drop's marker the sequencer registers the offsets of both slots' starts and the last end from the
+       drop's first sample and compares them unsigned with the drop's length. A start or end that the drop
+       passed counts as passed, for every drop length that the 16-bit count can tell.
+     - ``drop_range`` (``tests/cases/long_runs/run.sh drop``, drops of 6,000 to 60,000 samples with and
+       without a queued burst; run record Drops of 32,768 samples and more)
+   * - 26
+     - The core reset's asynchronous fall (``core_ready``) is data for several ``clk_reg`` flops of the register
+       port. Taken on different sides of one edge, the port can enter its acknowledge state with ``reg_ack``
+       low, lose a write, perform it twice or hang until ``rst_reg_n``.
+     - high
+     - ``core_ready`` is a two-flop data synchronizer of the core reset in ``clk_reg``, and the crossing waivers
+       are split so that each names only the paths its reason covers.
+     - ``tb_reg_bank`` (``tests/services/run.sh``, the fall 0.3 ns before and after each edge of an access, and
+       ``core_ready`` changing only at ``clk_reg`` edges; run record Reset crossings of the register port), sign-off's crossing check
+   * - 27
+     - ``rst_fe_n`` clears ``dsc_ready`` asynchronously while ``clk_core`` runs, so a descriptor that the MAC
+       counts as transferred can have no outcome, and the intake can decide the previous one twice.
+     - high
+     - ``dsc_ready`` is a plain ``clk_core`` register lowered through the data synchronizer of ``rst_fe_n``, low
+       from the fourth ``clk_core`` edge after the fall. No other register is cleared by another domain's reset
+       while its own clock runs.
+     - the port edge monitor in every top-level run, ``reset_fe_ready`` (``tests/cases/extra_runs/run.sh``; run record Port edges and adaptation switch-off)

@@ -26,9 +26,9 @@ timing model and gave another netlist (the two synthesized netlists differed).
 Results
 -------
 
-A floorplan of the current RTL with the first table (``make floorplan LEVEL=dfe_top THREADS=4``) gave all 250
-signal pins the layer, centre and size of the floorplan that the table was written from (the pin tables of both
-DEF files, all pins, compared equal). With ``dsc_data[0]`` moved to x = 1000.32 um in a scratch copy of the
+A floorplan of the current RTL (304dd4a) with the table (``make floorplan LEVEL=dfe_top THREADS=4``) gave all
+250 signal pins the layer, centre and size of release 1.2's floorplan, the clock, reset and symbol pins
+included (the pin tables of both DEF files, all pins, compared equal). With ``dsc_data[0]`` moved to x = 1000.32 um in a scratch copy of the
 table, the stage stopped::
 
     Error: floorplan.tcl, 377 floorplan: pin dsc_data[0] at (1000.32, 0.36) lies outside its region, bottom 2124 to 2624
