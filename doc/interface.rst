@@ -256,9 +256,10 @@ in about 3.2 us.
 
 The testbench's sustained workload has sixteen channels at the nominal rate and bursts of 40 to 240 symbols a
 few samples apart. The testbench run ``hold_sustained`` holds ``sym_ready`` low every 33 us over 700 us, in both
-arrival patterns with seeds 1 to 4. With holds of 2 us and of 2.5 us no form lost a sample, and the unread
-samples read from POSITION peaked at 71 to 84 and at 83 to 102 words. With holds of 3 us every form lost
-samples, first in holds 3 to 17, so the design does not yet keep the limit below.
+arrival patterns with seeds 1 to 4. At 567f9e7 no form lost a sample with holds of 2.5 us, and the unread
+samples read from POSITION peaked at 83 to 102 words. With holds of 3 us every form lost samples, first in
+holds 3 to 17, so the design does not keep the limit below (run record Burst opening at a burst end under
+repeated holds).
 
 You can hold ``sym_ready`` low for up to 3 us at the load of that workload without losing a sample, and for
 up to 1 us at the full nominal load. Allow about 30 us of normal flow afterwards for the backlog to drain
@@ -266,14 +267,12 @@ before the limit applies again, because slices of S_MAX symbols give an engine 2
 above that workload's need. A longer stall drops samples, which are handled as under Buffering and drops.
 
 With a 1 us hold at the full nominal load, ``budget_worst`` reached at most 61 unread words in its eight forms
-and dropped nothing (run record Repeated holds at the sustained workload). Holds of 2 and 3 us there lost no
-sample, with up to 88 words unread, and a hold of 4 us dropped samples (run record Engine gap fix in the RTL).
-These three figures were measured before the owed turn of section Slices of the design specification and have
-not been measured again.
+and dropped nothing. Holds of 2 and 3 us there lost no sample, with up to 68 and 82 words unread, and a hold of
+4 us dropped 2 samples (run record Burst opening at a burst end under repeated holds).
 
 With all sixteen channels at the full nominal load and a 1 us hold, the testbench run ``budget_sixteen`` dropped
-nothing on any channel in its eight forms in Verilator and reached at most 70 unread words on a channel (run
-record Repeated holds at the sustained workload). Before the owed turn it also passed in the four-state
+nothing on any channel in its eight forms in Verilator and reached at most 70 unread words on a channel (the
+same run record). Before the owed turn it also passed in the four-state
 simulator and filled every engine's merge FIFO (8 of 8 entries) during the hold (run record Buffer budget on
 all sixteen channels). These figures hold for samples that arrive in the
 nominal bunches, ten a channel in every hundred ``clk_fe`` cycles, with the channels of different buffers

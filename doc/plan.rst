@@ -563,6 +563,16 @@ channels after it.
   channels, once for each burst that ends with a short slice. The interval above does not include it, and
   the testbench runs below measure the occupancy with it.
 
+A hold of ``sym_ready`` brings every channel 10.24 words a microsecond while no engine reads, 31 words in 3
+us. A channel therefore has 63 words for its unread samples at the start of a 3 us hold and for those that
+arrive after the hold until its reading resumes. After a hold the engine ends the stopped slice and the one
+already queued, and each slice queued next takes its channel's backlog, so the channels that come later in the
+order wait several microseconds. At the sustained workload of the testbench, the channels hold up to about 55
+words without a hold, and after a 3 us hold a channel's next slice started a median of 2.6 us after the hold
+ended, and 5.1 us or later for one channel in ten (run record Burst opening at a burst end under repeated
+holds). The budget thus does not cover the 3 us hold of the interface specification at that load, and
+``hold_sustained`` loses samples with it. Holds of 2.5 us lose none.
+
 At L = 6, with the same 15 idle cycles, four slices of S_MAX take 4 x (4 x 48 + 15) = 828 cycles and bring 62
 words of the 92. The budget assumes that the gap after a slice longer than S_MIN is the 15 idle cycles of the
 change-over, and that a channel's samples arrive at their nominal rate over the interval of about 900
