@@ -256,10 +256,10 @@ in about 3.2 us.
 
 The testbench's sustained workload has sixteen channels at the nominal rate and bursts of 40 to 240 symbols a
 few samples apart. The testbench run ``hold_sustained`` holds ``sym_ready`` low every 33 us over 700 us, in both
-arrival patterns with seeds 1 to 4. At 567f9e7 no form lost a sample with holds of 2.5 us, and the unread
-samples read from POSITION peaked at 83 to 102 words. With holds of 3 us every form lost samples, first in
-holds 3 to 17, so the design does not keep the limit below (run record Burst opening at a burst end under
-repeated holds).
+arrival patterns with seeds 1 to 4. With holds of 2 us and of 2.5 us no form lost a sample, and the unread
+samples read from POSITION peaked at 71 to 84 and at 83 to 102 words. With holds of 3 us every form lost
+samples, first in holds 3 to 17, so the design does not keep the limit below (run record Burst opening at a
+burst end under repeated holds, which also gives the cause).
 
 You can hold ``sym_ready`` low for up to 3 us at the load of that workload without losing a sample, and for
 up to 1 us at the full nominal load. Allow about 30 us of normal flow afterwards for the backlog to drain

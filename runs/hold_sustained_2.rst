@@ -99,6 +99,7 @@ Run                                            Result                           
                                                (spread) and 3 3 3 10 (bunch), most unread
                                                93 to 110
 ``hold_sustained``, ``+hold_ns=2500``          8 of 8, most unread 83 to 102                   23.4 to 30.7 s
+``hold_sustained``, ``+hold_ns=2000``          8 of 8, most unread 71 to 84                    23.0 to 23.8 s
 ``drop_range``, 12 forms (``JOBS=4``)          all pass                                        18 to 192 s
 ``budget_worst``, eight forms                  all pass, most unread 51 to 61                  6.7 to 24.4 s
 ``budget_worst``, ``+hold_ns=2000``            pass, most unread 68                            6.5 s
