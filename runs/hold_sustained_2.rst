@@ -5,8 +5,8 @@ The design at 567f9e7 still loses samples in every form of ``hold_sustained`` wi
 the interface specification, section Holding sym_ready low (run record Repeated holds at the sustained
 workload). Three changes of the sequencer were tried on copies of the RTL: opening a channel's next burst as
 soon as the last slice of the burst before it is commanded, a shorter slice limit while another channel of the
-engine is backed up, and serving a backed-up channel first. None of them passed all eight forms, and most did
-worse than the design as it stands. None was kept, so the RTL is unchanged.
+engine is backed up, and serving a backed-up channel first. None of them passed more than three of the eight
+forms, and none was kept, so the RTL is unchanged.
 
 Cause
 -----
@@ -51,11 +51,11 @@ Opened burst
    hold). The burst then opened only once the words up to its start were present. A version for bursts that
    start exactly at the end of the one before, with no gap to jump, was also run.
 Slice limit
-   A slice is limited to 24 symbols instead of S_MAX = 48 while another channel of its engine has 60 or more
-   unread words, and the tail rule takes the rest of a burst only within that limit.
+   A slice is limited to 24 to 36 symbols instead of S_MAX = 48 while another channel of its engine has 56 to
+   68 or more unread words, and the tail rule takes the rest of a burst only within that limit.
 Urgent first
-   A channel with 72 or more unread words is served ahead of the round-robin order, from a mask set up a
-   cycle ahead in the same way as the owed turn.
+   A channel with 64 to 72 or more unread words is served ahead of the round-robin order, from a mask set up
+   a cycle ahead in the same way as the owed turn.
 
 The opened burst removes the wait of a round after a short last slice, but it puts the channel's next slice
 straight behind the short one, so after a hold the engine's other channels wait one slice longer. It also
@@ -66,23 +66,32 @@ Results
 -------
 
 ``hold_sustained`` (Verilator, 2 to 4 build threads) in both arrival patterns with seeds 1 to 4, 3 us holds
-every 33 us over 700 us. Each entry gives the hold in which the first loss came for seeds 1 to 4, or P for a
-form that passed all 21 holds. Most unread is the testbench's own figure from POSITION. The design's row is
-that of the run record Repeated holds at the sustained workload.
+every 33 us over 700 us. Slice limit gives the limit and the unread words of another channel of the engine
+that apply it, and urgent first the unread words from which a channel is served first. Each entry gives the
+hold in which the first loss came for seeds 1 to 4, or P for a form that passed all 21 holds. Most unread is
+the testbench's own figure from POSITION. The design's row is that of the run record Repeated holds at the
+sustained workload.
 
-================================================  ===========  ===========  ======  ===========
-Version                                           Spread       Bunch        Passed  Most unread
-================================================  ===========  ===========  ======  ===========
-design (567f9e7)                                  4 17 3 12    3 3 3 10     0 of 8  93 to 110
-opened burst, no gap                              13 5 3 14    13 5 3 14    0 of 8  95 to 107
-opened burst, gaps up to 23                       3 3 2 7      3 3 3 11     0 of 8  86 to 106
-slice limit                                       6 15 P 14    5 5 3 6      1 of 8  91 to 111
-slice limit, urgent first                         6 7 P 14     10 5 3 6     1 of 8  88 to 104
-urgent first                                      16 5 3 11    3 3 3 12     0 of 8  91 to 114
-opened burst, slice limit                         3 5 7 15     5 5 7 5      0 of 8  88 to 112
-opened burst, slice limit, urgent first           3 7 9 14     4 5 6 4      0 of 8  90 to 108
-opened burst, urgent first                        4 3 2 9      3 3 3 8      0 of 8  89 to 99
-================================================  ===========  ===========  ======  ===========
+===============  ===========  ============  =============  =============  ======  ===========
+Opened burst     Slice limit  Urgent first  Spread         Bunch          Passed  Most unread
+===============  ===========  ============  =============  =============  ======  ===========
+no (design)      no           no            4 17 3 12      3 3 3 10       0 of 8  93 to 110
+no gap           no           no            13 5 3 14      13 5 3 14      0 of 8  95 to 107
+gaps up to 23    no           no            3 3 2 7        3 3 3 11       0 of 8  86 to 106
+no               24 at 60     no            6 15 P 14      5 5 3 6        1 of 8  91 to 111
+no               24 at 60     72            6 7 P 14       10 5 3 6       1 of 8  88 to 104
+no               24 at 56     64            6 15 8 14      6 5 3 14       0 of 8  93 to 112
+no               32 at 64     64            16 3 3 P       19 5 P P       3 of 8  93 to 107
+no               36 at 64     64            4 3 3 11       13 P 13 5      1 of 8  97 to 110
+no               32 at 68     68            P 5 3 13       P 5 P 5        3 of 8  93 to 102
+no               no           72            16 5 3 11      3 3 3 12       0 of 8  91 to 114
+gaps up to 23    24 at 60     no            3 5 7 15       5 5 7 5        0 of 8  88 to 112
+gaps up to 23    24 at 60     72            3 7 9 14       4 5 6 4        0 of 8  90 to 108
+gaps up to 23    no           72            4 3 2 9        3 3 3 8        0 of 8  89 to 99
+===============  ===========  ============  =============  =============  ======  ===========
+
+The passing forms change from one setting to the next without a trend, as they did for the fixed slice caps
+of the earlier record (4 of 8 forms at 28 symbols), and no setting came near all eight.
 
 In every failing form of the copies one or two channels dropped 1 to 25 samples each, and the run stopped on a
 soft symbol that differed from the model, as on the design. No copy was run through the other benches, and the opened burst has no guard for a marker in the gap or in the last
@@ -119,7 +128,8 @@ Not checked
 -----------
 
 * The 3 us limit of the interface specification is not met. ``hold_sustained`` fails in all eight forms, and
-  no rule tried in the sequencer passed more than one.
-* Other thresholds of the slice limit and of the urgent turn, and a seed beyond 4, were not tried.
+  no rule tried in the sequencer passed more than three.
+* Other thresholds of the slice limit and of the urgent turn, and a seed beyond 4, were not tried. The copies
+  were neither synthesized nor run through any bench but ``hold_sustained``.
 * The four-state simulator, sign-off's bench, coverage, mutants and synthesis were not run, because the RTL
   is unchanged.
