@@ -274,9 +274,12 @@ read in the RTL and the sign-off crossing report. Each has a test that fails on 
        A burst that ends with a short last slice leaves its channel's next burst waiting another whole round
        of the engine, while slices have grown after the hold.
      - high
-     - FAULT1_FIX
+     - Open. A channel whose burst ends with a slice of fewer than 16 symbols is owed a turn, so its next
+       burst's first slice is served ahead of the round-robin order, and holds of 2.5 us lose nothing. Holds of
+       3 us still lose samples in every form: after a hold the channels later in the order wait several
+       microseconds, which the buffer budget does not cover (design specification, Buffer budget).
      - ``hold_sustained`` (``tests/cases/long_runs/run.sh hold``, two arrival patterns, four seeds; run record
-       HOLD_RECORD)
+       Repeated holds at the sustained workload and Burst opening at a burst end under repeated holds)
    * - 24
      - Writing CTRL = 0 while an estimator update collects or adapts finishes that update with step code 0,
        the largest step, because the step code was read from CTRL only after the run was collected.

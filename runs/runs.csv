@@ -105,3 +105,8 @@ ci_10,,a41e9e4,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 569 s
 drc_extra_top_6,dfe_top,e556745,drc,4,,,,,0,,,"the kit's extra DRC rules on the top GDS of e556745 (sha256 c23179f0..., equal to signoff_clean_9's): drc 3 of 3 items pass in 6544 s at 4 threads; not signed off"
 long_drop_1,dfe_top,8b1886c,bench,4,,,,,,,,"probe runs outside the testbench: drops of 4370 to 35910 samples under an accepted burst, with and without a queued burst, pass; before the fix (a1b2fb1) 4 of 10 failed once the marker lay 32768 or more samples past an end or start; design description runs 12 of 12, budget_worst and budget_sixteen pass; the testbench run drop_range passes in 10 of 10 forms on 962c01c"
 long_drop_1_synth,dfe_top,8b1886c,synth,4,,,,,,8219231,44415,"994588 um2 of the top's own cells; 42703 logic cells; 43321 cells and 41554 logic cells on 3f07337"
+hold_sustained_1,dfe_top,c65f90b,bench,4,,,,,,,,"hold_sustained, two patterns x seeds 1-4: 3 us holds fail 8 of 8 before (a1b2fb1, holds 1-7) and after the owed turn (holds 3-17); 2.5 us holds pass 2 of 8 before, 8 of 8 after"
+hold_sustained_2,dfe_top,567f9e7,bench,4,,,,,,,,"burst opening, slice limits and urgent turns tried on copies pass at most 3 of 8 forms with 3 us holds; RTL unchanged; 2 and 2.5 us holds pass 8 of 8"
+reset_crossings_1,dfe_top,9c0d6b4,crossings,4,,,,,,,,"core_ready as a data synchronizer; crossing waivers split; sign-off crossings 11 of 11 on a synthesized top with the dsc_ready repair; reg_bank unit test passes"
+port_edges_1,dfe_top,e89ee5d,bench,4,,,,,,,,"port edge monitor, adapt_off, reset_fe_ready and the reg_bank edge sweep fail on a1b2fb1 as the faults predict"
+top_pins_1,dfe_top,304dd4a,floorplan,4,,,,,,,,"pin table from release 1.2's floorplan (rebuilt top DEF sha256 ca33783a, equal to release 1.2's); the floorplan of 304dd4a has all 250 signal pins of release 1.2"
