@@ -1,28 +1,28 @@
 name,figure,value
-dfe_engine,cell_area_um2,711443
+dfe_engine,cell_area_um2,725564
 dfe_engine,core_area_um2,1.59603e+06
 dfe_engine,die_area_um2,1.63488e+06
 dfe_engine,excepted_endpoints,446
 dfe_engine,exceptions,5
-dfe_engine,hold_slack_ns,0.072126
+dfe_engine,hold_slack_ns,0.120369
 dfe_engine,max_delays_ns,7.3
 dfe_engine,period_ns,7.3
-dfe_engine,power_mw,38.4145
+dfe_engine,power_mw,38.6382
 dfe_engine,setup_slack_ns,0
 dfe_engine,synth_cells,38925
 dfe_engine,timed_endpoints,28916
-dfe_engine,wire_length_um,2.15176e+06
+dfe_engine,wire_length_um,2.17821e+06
 dfe_top,bench_throughput_msym_s,81.92
-dfe_top,cell_area_um2,1.39467e+06
+dfe_top,cell_area_um2,1.43488e+06
 dfe_top,core_area_um2,1.58321e+07
 dfe_top,die_area_um2,1.59753e+07
-dfe_top,excepted_endpoints,8210
+dfe_top,excepted_endpoints,8422
 dfe_top,exceptions,15
-dfe_top,hold_slack_ns,0.059335
+dfe_top,hold_slack_ns,0.092911
 dfe_top,max_delays_ns,7.3
 dfe_top,period_ns,7.3
-dfe_top,power_mw,198.248
-dfe_top,setup_slack_ns,0.157335
-dfe_top,synth_cells,43088
-dfe_top,timed_endpoints,82039
-dfe_top,wire_length_um,5.72489e+06
+dfe_top,power_mw,200.317
+dfe_top,setup_slack_ns,0.251912
+dfe_top,synth_cells,44668
+dfe_top,timed_endpoints,82848
+dfe_top,wire_length_um,5.83111e+06
