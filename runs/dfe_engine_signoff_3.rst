@@ -5,7 +5,7 @@ Third sign-off of the routed engine
 at d465f71 (clock access stage in routing, clock pin on Metal4, views written
 with wire delays) and ran the whole sign-off, then the project's own checks.
 The sign-off took 39 min of wall time, most of it DRC (2,344 s). The layout is
-the one that ``dfe_engine_routed.png`` showed at the time (the picture now shows release 1.2).
+the one that ``dfe_engine_routed.png`` showed at the time (the picture now shows release 1.3).
 
 Report
 ------

@@ -32,9 +32,9 @@ To rebuild release 1.2, check out 2ddcac9 and run ``make signoff``. Both finishe
 ``signoff_clean_7`` have the same SHA-256 sums as those of run ``clock_balance_1``, which built the top at
 a61d1bb on the engine of 54ecb9d: engine GDS ``9c52306a...``, top DEF ``ca33783a...`` and GDS ``c9dc6958...``.
 
-The pictures ``runs/dfe_top_routed.png`` and ``runs/dfe_engine_routed.png`` were drawn with ``make
-image-routed`` from the finished DEF files of run ``clock_balance_1``, which have the same SHA-256 sums as those
-of ``signoff_clean_7`` (engine ``7e4e21a0...``, top ``ca33783a...``).
+The release's pictures were drawn with ``make image-routed`` from the finished DEF files of run
+``clock_balance_1``, which have the same SHA-256 sums as those of ``signoff_clean_7`` (engine ``7e4e21a0...``,
+top ``ca33783a...``). ``runs/dfe_top_routed.png`` and ``runs/dfe_engine_routed.png`` now show release 1.3.
 
 Verdicts
 --------

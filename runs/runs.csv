@@ -110,3 +110,8 @@ hold_sustained_2,dfe_top,567f9e7,bench,4,,,,,,,,"burst opening, slice limits and
 reset_crossings_1,dfe_top,9c0d6b4,crossings,4,,,,,,,,"core_ready as a data synchronizer; crossing waivers split; sign-off crossings 11 of 11 on a synthesized top with the dsc_ready repair; reg_bank unit test passes"
 port_edges_1,dfe_top,e89ee5d,bench,4,,,,,,,,"port edge monitor, adapt_off, reset_fe_ready and the reg_bank edge sweep fail on a1b2fb1 as the faults predict"
 top_pins_1,dfe_top,304dd4a,floorplan,4,,,,,,,,"pin table from release 1.2's floorplan (rebuilt top DEF sha256 ca33783a, equal to release 1.2's); the floorplan of 304dd4a has all 250 signal pins of release 1.2"
+signoff_clean_10,both,c605eb8,signoff,4,0.252,,0.093,,0,,69119,"clean clone make signoff THREADS=8 SIGNOFF_FLAGS=--record exited 0 after 5447 s: engine SIGNOFF PASS (29), top SIGNOFF PASS (30), every project check passes, three rules 0; engine hold +0.120 ns; flat hold +0.264/+0.093 ns; insertion 3.215/1.341 ns; skew 0.529/0.215 ns; spares 414 per engine and 1116 in the top; top pins equal release 1.2's"
+dfe_engine_release_6,dfe_engine,b18e552,signoff,4,0,,0.120,,0,,45156,"signoff run signoff/dfe_engine.toml -j 11 -D build=build --release on the build of signoff_clean_10: SIGNOFF PASS (30 passed, record 15 of 15) in 649 s"
+ci_11,,b18e552,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 1130 s (make ci 1126 s) beside the top's release run and the extra DRC rules; unit tests and adapt_off, reset_fe_ready now in CI"
+dfe_top_release_4,dfe_top,b18e552,signoff,4,0.252,,0.093,,0,,69119,"signoff run signoff/dfe_top.toml -j 11 --release on the build of signoff_clean_10: SIGNOFF PASS (31 passed, record 16 of 16) in 2051 s; survivors 26, 103, 108"
+handoff_views_7,both,b18e552,handoff,4,,,,,,,,"make handoff (119 s) and handoff-check (903 s, FAIL) on the build of signoff_clean_10: 30 files, spares 414/1116/2772; rules 0; abstract checks pass; engine models 8 hold checks optimistic beyond 10 ps, all sym_data[22] at the slow corner (at most +12.5 ps, flat hold slack 0.83 to 1.43 ns); fast within 5.3 ps"
