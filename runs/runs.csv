@@ -115,3 +115,4 @@ dfe_engine_release_6,dfe_engine,b18e552,signoff,4,0,,0.120,,0,,45156,"signoff ru
 ci_11,,b18e552,ci,4,,,,,,,,"clean clone with empty HOME: .ci/run passed in 1130 s (make ci 1126 s) beside the top's release run and the extra DRC rules; unit tests and adapt_off, reset_fe_ready now in CI"
 dfe_top_release_4,dfe_top,b18e552,signoff,4,0.252,,0.093,,0,,69119,"signoff run signoff/dfe_top.toml -j 11 --release on the build of signoff_clean_10: SIGNOFF PASS (31 passed, record 16 of 16) in 2051 s; survivors 26, 103, 108"
 handoff_views_7,both,b18e552,handoff,4,,,,,,,,"make handoff (119 s) and handoff-check (903 s, FAIL) on the build of signoff_clean_10: 30 files, spares 414/1116/2772; rules 0; abstract checks pass; engine models 8 hold checks optimistic beyond 10 ps, all sym_data[22] at the slow corner (at most +12.5 ps, flat hold slack 0.83 to 1.43 ns); fast within 5.3 ps"
+drc_extra_top_7,dfe_top,c605eb8,drc,4,,,,,0,,,"the kit's extra DRC rules on the top GDS of signoff_clean_10 (sha256 1ac451cc..., release 1.3): drc 3 of 3 items pass in 8041 s at 4 threads"
